@@ -1,0 +1,217 @@
+Ishigaki-SACK specification
+===========================
+
+Ishigaki-SACK is the receive selective-acknowledgment cache of an 800 Gb/s
+RDMA NIC. For 4,096 connections it keeps the window of packets received past
+the cumulative acknowledgment as a 128-bit bitmap, so that packets sprayed
+over eight fabric planes may land out of order and only the missing ones are
+retransmitted. It takes one arrival per clock cycle at 1.19 GHz (840 ps), the
+rate of minimum 64-byte frames (672 bits on the wire) at 800 Gb/s.
+
+The design has two levels. Eight copies of one hardened bank partition,
+``sack_bank`` (``u_bank0`` to ``u_bank7``), each hold 512 direct-mapped lines
+in four SRAMs. The top, ``sack_cache``, keeps its own logic in a spine between
+the two rows of banks: it routes arrivals to banks, merges their events
+toward the ACK generator, arbitrates evictions toward the context store,
+routes fills, and holds the AHB-Lite registers. What is seen at the ports and
+registers is given in the interface document; this document says how the
+design produces it.
+
+Normal operation
+----------------
+
+An arrival enters on the west side, goes to one bank by a hash of its
+connection number, and is applied to that connection's line in the bank's
+five-stage pipeline. The bank returns at most one event, which travels back
+along the spine to the west port. When the line holds another connection or
+nothing, the arrival comes back in a ``MISS`` event, and the context manager,
+which owns every connection not lent to the cache, applies it to its stored
+copy and sends a fill. The fill installs the connection and evicts the
+occupant, whose line word goes north to the context store.
+
+A worked example: connection 0x000123 maps to bank ``3 ^ 0 = 3`` (bits 2:0
+are 3, bits 11:9 are 0), line 0x123, tag 0. Line bit 3 is 0, so the line lies
+in SRAM pair 0 at address ``{line[8:4], line[2:0]}`` = 0x13.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - core
+     - ``clk``
+     - 840 ps
+     - ``func``
+   * - fabric (AHB-Lite), asynchronous to core
+     - ``hclk``
+     - 2.0 ns
+     - ``func``
+   * - scan shift, both ports
+     - ``clk``, ``hclk``
+     - 10 ns
+     - ``shift``
+
+Both resets are synchronized in their own domain for assertion and release,
+through ``sack_sync``. Asserting a reset asynchronously would change the
+ready and credit outputs at an instant with no timing relation to the clock
+of the neighbour that samples them, which keeps running. With synchronous
+assertion every output changes on a clock edge and static timing covers it.
+The core reset takes two steps: the first synchronized stage lowers the ready
+and credit outputs, and the logic behind them is reset one cycle later, so
+that the last transfer that a port took lands in logic that is not in reset.
+``test_mode`` bypasses both synchronizers, so that scan controls every flop's
+reset.
+
+The banks get the core reset from the top on their ``rst_n`` port, register
+it at the pin, and are reset one cycle after the spine. No spine station can
+send into a bank in that cycle, because the spine's arrival and fill paths
+are empty from the spine's own reset on.
+
+Bank pipeline
+-------------
+
+The bank is a five-stage pipeline. Stage names follow the register at the end
+of each stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - stage
+     - register at its end
+     - work
+   * - B0
+     - SRAM inputs, B1
+     - head of the input FIFOs; slot arbitration; admission; forwarding match;
+       SRAM read only when nothing matches, else a write-buffer drain
+   * - B1/B2
+     - B2
+     - SRAM access (218 ps), state select, tag compare, offset, window class,
+       set the bit, count and length, merge with a forwarded update
+   * - B3
+     - B3
+     - first zero, realign the window, new base, length and count
+   * - B4
+     - event register, write buffer, eviction buffer
+     - NACK state, hole count, event word, write-back, eviction entry
+
+The SRAM's own input latch is the B1 register, and the operation's fields ride
+beside it in a register of the bank's (B1). The lookup stage works on the
+SRAM's output directly, so an operation spends one cycle from B1 to B2.
+
+Operations
+~~~~~~~~~~
+
+Every operation names one line and carries that line's state through the
+pipeline, changed or not:
+
+* an arrival, from the arrival FIFO;
+* a fill, from the fill FIFO;
+* a flush step, from the bank's flush counter;
+* a sweep step, which clears one address of both pairs' meta SRAMs after
+  reset and bypasses the pipeline.
+
+B0 picks one operation a cycle. A sweep runs alone. Otherwise a fill goes
+first, and an arrival and a flush step take turns. An operation is admitted
+only when:
+
+* an arrival: ``cfg_enable`` is 1, and fewer than eight events are queued or
+  held by arrivals in B1 to B4 (every arrival holds one event entry from B0 to
+  B4, whether it makes an event or not);
+* a fill or flush step: fewer than ``EVICT_DEPTH`` evictions are queued or held
+  by fills and flush steps in B1 to B4;
+* its SRAM pair is free, when it needs a read (see the write buffer);
+* no replay is holding B1 (see below).
+
+Forwarding
+~~~~~~~~~~
+
+Each SRAM pair takes one access a cycle, and a line's state may be in flight.
+B0 compares the operation's line with the lines of the operations in B1, B2
+and B3 and with the write-buffer entries of its pair. When one matches, the
+operation skips its SRAM read. In the lookup stage it then takes the whole
+line state from the youngest holder, chosen again by comparing lines:
+
+1. B2 (the operation one ahead, merged but not realigned);
+2. B3 (two ahead, realigned);
+3. the write-buffer entry of the line (final);
+4. the SRAM output, when B0 found no match.
+
+All fields come from one holder, so window, base, length and count stay in
+one frame. A burst to one connection therefore costs one SRAM read.
+
+Merge and replay
+~~~~~~~~~~~~~~~~
+
+When the holder is B2, its window is not yet realigned. The arrival sets its
+bit in that frame, and B3 realigns the merged window. If the arrival's offset
+from the unaligned base is 128 or more, the arrival is held in the lookup
+stage for one cycle: B2 takes a bubble, B0 and B1 do not move, and in the
+next cycle the held arrival finds its line in B3, realigned, and is applied
+there. The younger operations stay behind it, so order is kept. An offset
+below the unaligned base stays below any later base, and needs no hold.
+
+A hold is decided late in the cycle, after B0 has already driven the SRAM.
+The read that B0 started in that cycle is then wasted and is repeated when
+the operation moves. A write-buffer drain started in that cycle completes.
+
+NACK state
+~~~~~~~~~~
+
+The NACK state is decided in B4, so the state that an operation took from B2
+or B3 carries a NACK state that is not yet final. B4 keeps the line, base and
+NACK state of the last two B4 results. An operation takes the NACK state
+from the youngest of them that has its line, and otherwise the one it
+carries. It keeps that state only if the recorded base equals its own base
+after realignment.
+
+Write buffer
+~~~~~~~~~~~~
+
+Every operation writes its line state back from B4 into the write buffer of
+its pair, changed or not, so that a later operation that skipped its read
+always finds the state. A write to a line that already has an entry replaces
+that entry, so each line has at most one entry. Each pair's buffer holds
+``max(2, EVICT_DEPTH - 4)`` entries and drains its oldest entry in any cycle
+in which B0 does not read that pair, except an entry whose line is the line of
+the operation that B0 starts in that cycle (it skipped its read and will take
+the entry in the next cycle). When a pair's buffer is full and the operation
+in B3 will add a new entry to it, B0 reads nothing from that pair in that
+cycle, so that an entry drains. Reads go first otherwise, so ``EVICT_DEPTH``
+back-to-back fills to one pair fill the buffer to ``EVICT_DEPTH - 4`` and do
+not stall.
+
+Misses, fills and evictions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An arrival whose line is invalid or holds another tag gives a ``MISS`` and
+passes the state on unchanged. A fill takes the slot like an arrival, with the
+same forwarding, so the occupant carries every update made before the fill.
+When the occupant is valid and holds another connection, it passes through B3
+(where a state taken from B2 is realigned), takes its NACK state in B4 like an
+arrival, and enters the eviction buffer, while the fill's own word is written
+back. A fill whose tag equals a valid occupant's is dropped, and the bank
+pulses ``stat_fill_error``. A flush step is a fill of an invalid state.
+
+The eviction buffer holds ``EVICT_DEPTH`` entries, its head being the
+``evict_data`` register at the pin. The event queue holds eight, its head
+being the ``evt_data`` register.
+
+Protocol
+--------
+
+The context manager owns each connection's state while it is not lent to the
+cache. It counts a connection as lent from the acceptance of its fill until
+an eviction of it has been accepted. It applies a returned arrival to its
+stored copy while it owns the connection, and sends a returned arrival for a
+lent connection again later on the arrival link. It records, for each lent
+connection, the base of the last ``ACK`` or ``ACK_NACK`` event that it took.
+When it takes the ``RESET`` event, it takes back every lent connection and
+restarts it from that base with an empty window.
+
+The rules the manager must keep are listed in the integration notes.
