@@ -1,0 +1,224 @@
+Design review
+=============
+
+Before design work started, the architecture plan was reviewed by reviewers
+who had only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets, and reported the faults they could show. Findings
+R1 to R12 and M1 to M5 come from that review. A second review of the corrected
+plan found S1 to S6. The design now carries every fix below.
+
+The last column names the test or flow run that checks each fix. Bench runs are
+named by their plusarg, and ``make model`` runs the message model and the
+pipeline model. A fix counts as checked only once its run has passed, and the
+outcome of each run is kept with the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Arrivals one per cycle to one connection. Each read its SRAM pair in B0
+       and wrote back from B4, so the write buffer filled in cycle 6 and the
+       connection ran at 50%. Seven or eight back-to-back evicting fills to
+       one pair stalled the same way.
+     - serious
+     - B0 matches the line against B1, B2, B3 and the pair's write buffer and
+       skips the SRAM read on a match. Writes to one line share one buffer
+       entry, and each pair has ``max(2, EVICT_DEPTH - 4)`` entries.
+     - test=burst, test=fills, pipeline model
+   * - R2
+     - A core reset in mid-traffic. The sweep cleared lent lines while the
+       context manager still counted them as lent, and their returned
+       arrivals were resent forever. A sender that held unused credits at the
+       reset was then given 16 more.
+     - serious
+     - The first event after the sweep is ``RESET``, and the manager takes
+       back every lent connection when it takes it. The credit sender shares
+       ``rst_n`` and restarts with no credits.
+     - test=core_reset, message model
+   * - R3
+     - Base 500, empty window, psn 500 arrives. With the highest offset stored
+       as 0, ``highest + 1 - count`` gave one hole, so the arrival was
+       answered with an ``ACK_NACK`` for base 501, a packet not yet sent.
+     - serious
+     - The line stores ``length`` (0 for an empty window), and the hole count
+       is ``length - count``.
+     - test=latency (in-order arrivals, no NACK), test=flush (length of an
+       empty evicted window)
+   * - R4
+     - Base 100, psn 102 and then psn 103 one cycle apart. The second took the
+       first one's B2 state, whose NACK state was written only later in B4,
+       so the hole at 100 was reported twice.
+     - serious
+     - All forwarded fields come from one holder. B4 keeps the line, base and
+       NACK state of its last two results, and an operation takes the NACK
+       state of the youngest result for its line only if the base is equal.
+     - test=spray, pipeline model
+   * - R5
+     - An arrival for X at its base in cycle 0, then a fill for Y to the same
+       line in cycle 1. The fill read X before the arrival was written back,
+       so the eviction carried the old base and X kept a hole forever.
+     - serious
+     - A fill takes the pipeline slot with the same forwarding as an arrival.
+       The occupant passes through B3 and is evicted from B4 with every
+       earlier update.
+     - test=fills, pipeline model
+   * - R6
+     - ``evt_ready`` low while a bank takes one arrival per cycle. B0 stopped
+       only when the event queue was full, with four more arrivals in B1 to
+       B4 and two on the spine, so events were lost, ``MISS`` events among
+       them. The eviction buffer had the same fault.
+     - serious
+     - An arrival is admitted only while fewer than eight events are queued
+       or held by arrivals in B1 to B4. A fill or flush step is admitted only
+       while fewer than ``EVICT_DEPTH`` evictions are queued or held.
+     - test=backpressure
+   * - R7
+     - A fill takes bank 3's slot in cycle t. The registered ready at the
+       bank pin fell only at the end of t, the station had already launched
+       the next arrival, and that arrival overwrote the one being held.
+     - serious
+     - The arrival and fill links into a bank use credits, with an input FIFO
+       per link. The event and eviction links back use skid buffers sized to
+       the registered ready's round trip.
+     - test=fills
+   * - R8
+     - ``hresetn`` falls while a register write is crossing to the core. The
+       holding registers were reset before the core sampled the request, and
+       the core wrote zeros into ``CTRL``.
+     - serious
+     - The address, data and direction registers have no reset and load only
+       when a request is launched, so the write completes with its own
+       values.
+     - test=fabric_reset
+   * - R9
+     - The spine was read as a 40 um channel against the 12 um limit, and its
+       busiest cut needed about 1,280 wires.
+     - serious
+     - The spine holds the shared logic and is not a channel. The 12 um limit
+       applies between neighbouring partitions in a row. Events and evictions
+       are chained per column, which brings the busiest cut to about 630
+       wires and the spine to about 30 um.
+     - floorplan check of channel widths (now), global-route overflow of the
+       top (once global route is run)
+   * - R10
+     - A 128-bit popcount in B4 took about 1,075 ps at SS (11 levels of 3:2
+       counters), over the 840 ps period, with the NACK threshold compare
+       still to come in series.
+     - serious
+     - The line carries a received ``count``, updated in B2 and B3. B4 does
+       one subtract, and the threshold change adds one 4-bit compare.
+     - placed timing of the partition at SS
+   * - R11
+     - The latency table left out one bank register, so the path was 13
+       cycles with no margin.
+     - serious
+     - Recounted edge by edge, an arrival presented in cycle 0 has its event
+       on ``evt_valid`` after edge 12, one cycle inside the bound of 13. A
+       further stage must come out of a spine station.
+     - test=latency (``idle_latency_cycles``)
+   * - R12
+     - Choosing ``EVICT_DEPTH`` by cell count could pick 8, which stalled
+       under R1, or change the depth after the protocol and the outline were
+       fixed.
+     - serious
+     - ``EVICT_DEPTH`` stays the sizing parameter. The specification and the
+       models hold for any depth from 2 to 8, the write buffer scales with
+       it, and the outline is sized after the depth is set.
+     - first synthesis cell count, test=fills at the chosen depth
+   * - M1
+     - With the pair chosen by line bit 0, a bank's connections from one
+       block of 512 numbers all fell in one pair, because bit 0 is fixed by
+       the bank hash within such a block.
+     - minor
+     - Line bit 3, which the hash does not use, selects the pair.
+     - test=workload
+   * - M2
+     - During a one-cycle wait the SRAM output is not held (``rd_out`` goes
+       unknown with ``ce_in`` low), so a waiting operation cannot reuse its
+       read.
+     - minor
+     - A held arrival takes its line state from B3. A read that B0 started in
+       the hold cycle is repeated when that operation moves.
+     - test=window, pipeline model
+   * - M3
+     - A registered ready or credit output stayed high for one edge after the
+       reset was asserted, so a port could take a transfer into logic being
+       reset.
+     - minor
+     - Ready and credit outputs go low one cycle before the logic behind
+       them is reset.
+     - test=core_reset
+   * - M4
+     - Flush steps were missing from the stall list, and the outputs during a
+       core reset were not stated.
+     - minor
+     - Flush steps are admitted like fills, and the outputs during a core
+       reset are given in the Interface document, section Resets.
+     - test=flush, test=core_reset
+   * - M5
+     - A bank timing view written with a driving cell on its clock port adds
+       about 25 ps to every arc and hides hold violations at the top.
+     - minor
+     - The top's clock tree is balanced against routed bank views written
+       without a driving cell on the clock port.
+     - hold in the flat timing of the top at FF
+   * - S1
+     - Connection X is lent at base 100, and the manager takes an ``ACK``
+       with base 110 before a core reset. Restarting X from the stored copy
+       at base 100 moves the acknowledgment back, the sender has already
+       released 100 to 109, and X hangs.
+     - serious
+     - The manager records the base of the last ``ACK`` or ``ACK_NACK`` it
+       took for each lent connection, and after ``RESET`` restarts the
+       connection from that base with an empty window.
+     - test=core_reset, message model
+   * - S2
+     - After the sweep, a fill for X is accepted before the manager has taken
+       the ``RESET`` event. Taking ``RESET`` then restarts X in the manager
+       while the line also holds X, so X has two owners.
+     - serious
+     - ``fill_ready`` stays low, and no credit is returned, until ``RESET``
+       has been taken. A connection counts as lent from the acceptance of
+       its fill.
+     - test=core_reset, message model
+   * - S3
+     - The manager holds ``evt_ready`` low while it waits for an arrival
+       credit to resend returned arrivals. The cache cannot return a credit
+       until its event queues drain, so neither side moves.
+     - serious
+     - ``evt_ready`` must never wait for a credit. A manager whose resend
+       queue is full takes the ``MISS`` event and drops the arrival, which
+       the sender retransmits.
+     - test=backpressure (bounded resend queue), message model (deadlock)
+   * - S4
+     - Base 0 with bits 1 to 127 set, then psn 0, 128 and 129 on consecutive
+       cycles. The arrival for 128 was sent back to B0 and overtaken by 129,
+       which found a hole at 128 and gave a false ``NACK``.
+     - serious
+     - The arrival is held one cycle in the lookup stage, with B0 and B1
+       held, and takes the realigned state from B3. Younger operations stay
+       behind it.
+     - test=window, pipeline model
+   * - S5
+     - With asynchronous assertion, a core reset changed the ready and credit
+       outputs at an instant unrelated to the clock of the neighbour that
+       samples them, and no timing check covered it.
+     - serious
+     - Both resets are synchronized for assertion and release. Ready and
+       credit outputs go low one cycle before the logic behind them is reset.
+     - constraints (every reset path is timed, no asynchronous reset arc),
+       test=core_reset
+   * - S6
+     - The credit loop from the spine to a bank's input FIFO takes six
+       cycles. With four credits per link a bank could take only four
+       arrivals in six cycles, short of a burst at one per cycle.
+     - serious
+     - Each bank has eight-entry input FIFOs, and the spine holds eight
+       credits per link, which covers the loop with two in hand.
+     - test=burst (long burst to one connection), test=fills

@@ -1,0 +1,274 @@
+Integration notes
+=================
+
+Ishigaki-SACK is delivered as one hard block, ``sack_cache``. Inside it, eight
+copies of the bank partition ``sack_bank`` stand in two rows of four around a
+spine that holds the shared logic. Arrivals come in from the parser on the
+west side and events go back west to the ACK generator. Fills come from the
+context manager and evictions go to the context store on the north side, and
+the registers are reached over AHB-Lite on the south side. These notes give
+what the block needs from its neighbours and from the chip. The ports, words
+and registers are defined in the Interface document, and the bank pipeline and
+protocol in the Ishigaki-SACK specification.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 64
+
+   * - clock
+     - port
+     - period
+     - notes
+   * - core
+     - ``clk``
+     - 840 ps
+     - all data ports and the registers
+   * - fabric
+     - ``hclk``
+     - 2 ns
+     - AHB-Lite slave only, asynchronous to ``clk``
+   * - scan shift
+     - ``clk``, ``hclk``
+     - 10 ns
+     - ``shift`` mode, both ports
+
+The block is timed with a clock uncertainty of 25 ps (setup) on ``clk``,
+60 ps (setup) on ``hclk`` and 8 ps (hold) on both. The only paths between
+``clk`` and ``hclk`` go through the block's synchronizers and held registers.
+They are bounded in the block's constraints with ``set_max_delay
+-ignore_clock_latency`` and have no hold check, so a chip-level constraint
+must not declare the two clocks as clock groups, which would remove those
+bounds. Each reset is sampled by its own clock, so
+``clk`` must run while ``rst_n`` is low and ``hclk`` while ``hresetn`` is low.
+``clk`` must also keep running after a core reset ends, because the banks
+clear their lines on it.
+
+Resets
+------
+
+Both resets are active low and are synchronized inside the block for assertion
+and release, so they can be driven from any source without a timing relation
+to either clock. A reset pulse must last at least four cycles of its own
+clock. ``test_mode`` bypasses both synchronizers and must be 0 in functional
+operation.
+
+A core reset runs in this order:
+
+1. Two to three ``clk`` cycles after ``rst_n`` falls, ``arr_credit`` and
+   ``fill_ready`` go low. The logic behind them is reset one cycle later,
+   ``evt_valid`` and ``evict_valid`` fall with them and stay 0 until the
+   ``RESET`` event.
+2. Queued events and evictions are dropped, and arrivals that meet the reset
+   are dropped. AHB-Lite accesses get an ERROR response, and the registers
+   return to their reset values.
+3. Two to three cycles after ``rst_n`` rises, the banks start clearing their
+   lines, which takes about 260 cycles. AHB-Lite accesses still get ERROR
+   until it is done, so software can poll ``STATUS`` until the response is
+   OKAY.
+4. The first event is ``RESET`` (kind 7). The context manager takes back
+   every lent connection, as described below.
+5. Once ``RESET`` has been taken, the block returns its 16 arrival credits,
+   one per cycle, and raises ``fill_ready``.
+
+The arrival sender must be reset by the same ``rst_n`` and must restart with
+no credits. A sender reset on its own would keep the credits it held, receive
+16 more, and overrun the input FIFO (``ERROR.CREDIT_OVERRUN``).
+
+A fabric reset alone resets the AHB-Lite slave and nothing in the core. While
+``hresetn`` is low the slave answers OKAY with ``ahb_hreadyout`` high and
+takes no access. A write whose request had already reached the core completes
+there. After the reset, the slave takes an access in its first cycle and
+holds it in wait states until any request that was cut short has returned to
+idle.
+
+Context manager
+---------------
+
+The context manager owns every connection that is not lent to the cache. It
+must keep these rules:
+
+1. Events must be taken without regard to arrival credits. ``evt_ready``
+   must never wait for a credit, because the block may need the event port to
+   drain before it can return one.
+2. Returned arrivals for a lent connection are sent again later on the
+   arrival link, through a bounded resend queue. When that queue is full, the
+   manager still takes the ``MISS`` event and drops the arrival, which the
+   remote sender then retransmits.
+3. A connection counts as lent from the acceptance of its fill until an
+   eviction of it has been accepted. A returned arrival for a connection that
+   the manager owns is applied to its stored copy.
+4. For each lent connection, the manager records the base of the last
+   ``ACK`` or ``ACK_NACK`` event that it took. On ``RESET`` it takes back
+   every lent connection and restarts it from that base (or from its fill,
+   when no such event was taken) with an empty window. Acknowledgments then
+   never move back, and the remote sender retransmits what the cache lost.
+5. A fill word must be realigned: bit 0 of ``window`` is 0, ``count`` is the
+   number of set bits, and ``length`` is the index of the highest set bit
+   plus one, or 0 when none is set. The block does not check this, and the
+   outcome of arrivals to a line filled with any other word is undefined.
+6. A connection that is already in the cache must not be filled again. Such a
+   fill is dropped and sets the bank's bit in ``ERROR.FILL_DUPLICATE``.
+
+For example, a connection with base 100 that has received 102 and 103 is
+filled with base 100, window bits 2 and 3, length 4 and count 2. Packet 100
+then arrives at the cache, and the manager takes an ``ACK_NACK`` with base
+101. If a core reset follows, the manager restarts the connection at base 101
+with length 0, count 0 and an empty window, and the remote sender retransmits
+102 and 103.
+
+``evict_ready`` may be held low as long as the store needs. Arrivals that hit
+keep flowing meanwhile, and ``fill_ready`` falls once a bank has
+``EVICT_DEPTH`` evictions queued or in flight.
+
+Port timing
+-----------
+
+The budgets below are the delays outside the block, as input and output
+delays on ``clk`` or ``hclk``, in the ``func`` mode. The minimum delay is 0 ps.
+Inputs are assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and outputs to see
+a 10 fF load. The last column is what the block keeps, which is the period
+less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22
+
+   * - ports
+     - clock
+     - outside, in and out
+     - inside
+   * - ``arr_*``
+     - ``clk``
+     - 546 ps
+     - 269 ps
+   * - ``evt_*``
+     - ``clk``
+     - 340 ps
+     - 475 ps
+   * - ``fill_*``, ``evict_*``
+     - ``clk``
+     - 420 ps
+     - 395 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 900 ps
+     - 1,040 ps
+
+The arrival budget is 65% of the period, because the parser finishes late.
+Arrivals therefore go straight into a port register next to the pins.
+``rst_n`` and ``hresetn`` enter through synchronizers and have no budget. The
+scan ports carry no functional budget.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - side
+     - ports
+   * - west
+     - ``arr_*``, ``evt_*``, and ``clk`` and ``rst_n`` at the spine
+   * - north
+     - ``fill_*``, ``evict_*``
+   * - south
+     - ``ahb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
+       ``hclk``, ``hresetn``
+   * - east
+     - none
+
+The block routes signals on M1 to M7. M8 and M9 carry only its power mesh.
+The order of the pins along each side is delivered with the views.
+
+Scan
+----
+
+The block has full scan with nine chains. ``scan_en`` selects shift and also
+forces the clock gates on, and ``test_mode`` bypasses the reset synchronizers
+so that scan controls every reset. Both are 0 in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - chain
+     - clock
+     - path
+   * - 0 to 7
+     - ``clk``
+     - chain k runs through the top's own segment and then through bank k
+   * - 8
+     - ``hclk``
+     - the ``hclk`` domain (AHB-Lite slave)
+
+Shift runs at 10 ns on both clocks. The two domains share no chain, so
+``clk`` and ``hclk`` need no relation to each other while shifting. Chain
+lengths will be known after scan insertion and are delivered with the views.
+
+Power
+-----
+
+The chip grid must connect to the feed points on M9 at the top of the block.
+The block's IR analysis takes these points as ideal supplies, so any drop in
+the chip grid above them adds to the block's drop. The static IR drop limit of
+3% per rail is split into 1.0% inside a partition and 2.0% in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - load (estimate)
+     - each
+     - per bank
+     - block
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 8 mW
+     - 64 mW
+   * - ``fakeram_256x64``
+     - 2.5 mW
+     - 5 mW
+     - 40 mW
+   * - all SRAMs
+     -
+     - 13 mW
+     - 104 mW
+
+The SRAM figures are estimates, not results of the SRAM model. The power of
+the logic will come from the activity of the workload bench run and is not
+known yet.
+
+Hand-off views
+--------------
+
+None of these views has been built yet. Each will be built by the block's
+Makefile, for the frozen design and again after the NACK threshold change,
+which keeps the outline and pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - view
+     - contents
+   * - GDS
+     - full layout of ``sack_cache`` with the eight banks
+   * - LEF
+     - abstract with outline, pins, obstructions and the M9 feed points
+   * - Liberty
+     - timing model per corner: SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+       The SRAM model is characterized at the typical corner only, so its arcs
+       in both views are estimates.
+   * - netlist
+     - routed Verilog netlist with scan
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - constraints for the ``func`` and ``shift`` modes, with the clocks and
+       port budgets above
+   * - pin order
+     - pins along each side, in order
