@@ -57,10 +57,10 @@ operation.
 
 A core reset runs in this order:
 
-1. Two to three ``clk`` cycles after ``rst_n`` falls, ``arr_credit`` and
-   ``fill_ready`` go low. The logic behind them is reset one cycle later,
-   ``evt_valid`` and ``evict_valid`` fall with them and stay 0 until the
-   ``RESET`` event.
+1. Two to three ``clk`` cycles after ``rst_n`` falls, ``arr_credit``,
+   ``fill_ready``, ``evt_valid`` and ``evict_valid`` go low, and the logic
+   behind them is reset one cycle later. ``evt_valid`` and ``evict_valid``
+   stay 0 until the ``RESET`` event.
 2. Queued events and evictions are dropped, and arrivals that meet the reset
    are dropped. AHB-Lite accesses get an ERROR response, and the registers
    return to their reset values.
