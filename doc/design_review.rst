@@ -29,7 +29,9 @@ outcome of each run is kept with the run records.
      - serious
      - B0 matches the line against B1, B2, B3 and the pair's write buffer and
        skips the SRAM read on a match. Writes to one line share one buffer
-       entry, and each pair has ``max(2, EVICT_DEPTH - 4)`` entries.
+       entry, and each pair has ``max(2, EVICT_DEPTH - 3)`` entries. The
+       plan's ``EVICT_DEPTH - 4`` was one short, because a fill's
+       write-back lands four cycles after its read.
      - test=burst, test=fills, pipeline model
    * - R2
      - A core reset in mid-traffic. The sweep cleared lent lines while the

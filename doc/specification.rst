@@ -72,6 +72,58 @@ it at the pin, and are reset one cycle after the spine. No spine station can
 send into a bank in that cycle, because the spine's arrival and fill paths
 are empty from the spine's own reset on.
 
+Top units and latency
+---------------------
+
+The top keeps its logic in the spine, a horizontal strip between the two rows
+of banks. Column c holds ``u_bank<c>`` in the upper row and ``u_bank<c+4>`` in
+the lower row, with column 0 at the west end.
+
+* At the west end, the arrival port register feeds a 16-entry credit FIFO,
+  which is bypassed when empty, and the router. The router sends the head
+  arrival to its bank when it holds a credit for that bank (eight per bank),
+  and otherwise waits, so arrivals leave in the order they came.
+* One spine station registers the arrival and fill buses on their way east.
+* Events come back through one merge register per column, chained from
+  column 3 to column 0. Each merge takes its two banks' events and the stream
+  from the east in turn, through two-entry skid buffers, so one event stream
+  crosses any cut of the spine. Column 0's merge register is the
+  ``evt_data`` port register.
+* Evictions are chained alike toward the centre of the spine and leave north
+  through the centre channel to the port register in the north strip. Fills
+  come the other way and are routed to their bank on fill credits.
+* The AHB-Lite slave in the south strip reaches the core-domain register
+  block through a request and acknowledge handshake.
+
+An arrival presented in cycle 0 is registered at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 1
+     - arrival port register
+   * - 2
+     - router register (FIFO bypassed)
+   * - 3
+     - spine station
+   * - 4
+     - bank input register, head of the bank's arrival FIFO (B0)
+   * - 5
+     - SRAM inputs and B1
+   * - 6, 7
+     - B2, B3
+   * - 8
+     - B4 event register at the bank pin
+   * - 9 to 12
+     - merge registers of columns 3, 2, 1 and 0 (the last is the event port register)
+
+The event of the farthest column is on ``evt_valid`` after edge 12, one cycle
+inside the bound of 13 cycles. A bank in column 0 answers after edge 9.
+Another stage on either path must come out of a station, so the wires between
+two registers then need a full cycle.
+
 Bank pipeline
 -------------
 
@@ -156,6 +208,13 @@ next cycle the held arrival finds its line in B3, realigned, and is applied
 there. The younger operations stay behind it, so order is kept. An offset
 below the unaligned base stays below any later base, and needs no hold.
 
+Only an arrival that hits (a valid line with its tag) can hold. A state in
+B2 that a fill or flush step is installing is already realigned, so it never
+causes a hold. Note that in a long in-order burst to one connection every
+arrival merges into the unaligned state of the one before, whose base stays
+where the burst began, so the burst holds once every 128 arrivals. Such a
+burst runs at 128 arrivals in 129 cycles (99.2%).
+
 A hold is decided late in the cycle, after B0 has already driven the SRAM.
 The read that B0 started in that cycle is then wasted and is repeated when
 the operation moves. A write-buffer drain started in that cycle completes.
@@ -177,14 +236,16 @@ Every operation writes its line state back from B4 into the write buffer of
 its pair, changed or not, so that a later operation that skipped its read
 always finds the state. A write to a line that already has an entry replaces
 that entry, so each line has at most one entry. Each pair's buffer holds
-``max(2, EVICT_DEPTH - 4)`` entries and drains its oldest entry in any cycle
+``max(2, EVICT_DEPTH - 3)`` entries and drains its oldest entry in any cycle
 in which B0 does not read that pair, except an entry whose line is the line of
 the operation that B0 starts in that cycle (it skipped its read and will take
 the entry in the next cycle). When a pair's buffer is full and the operation
 in B3 will add a new entry to it, B0 reads nothing from that pair in that
-cycle, so that an entry drains. Reads go first otherwise, so ``EVICT_DEPTH``
-back-to-back fills to one pair fill the buffer to ``EVICT_DEPTH - 4`` and do
-not stall.
+cycle, so that an entry drains. Reads go first otherwise. A fill's write-back reaches the buffer four
+cycles after its read, so ``EVICT_DEPTH`` back-to-back fills to one pair
+leave ``EVICT_DEPTH - 4`` entries waiting while the last one reads and need
+one more for the write-back of that cycle: ``EVICT_DEPTH - 3`` in all. The
+plan's ``EVICT_DEPTH - 4`` stalled such a run at depths 6 to 8.
 
 Misses, fills and evictions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
