@@ -1,0 +1,122 @@
+// Receiving end of a registered-ready link
+module top_skid #(
+  parameter int WIDTH = 96,
+  parameter bit PIN_REGISTERED = 1'b1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_ready,
+  output logic             cand_valid,
+  input  logic             grant,
+  input  logic             take,
+  output logic [WIDTH-1:0] selected
+);
+
+  logic       ready_seen;
+  logic       arriving;
+  logic       stored;
+  logic       push;
+  logic       pop;
+  logic [1:0] count;
+  logic [1:0] count_next;
+
+  // Ready is raised only on an empty buffer. A sender that registers ready
+  // again at its pin can still move two words after we lower it, so it gets
+  // two entries and we keep a copy of its pin register to see the moves.
+  generate
+    if (PIN_REGISTERED) begin : g_pin_copy
+      logic ready_pin;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          ready_pin <= 1'b0;
+        end else begin
+          ready_pin <= in_ready;
+        end
+      end
+
+      assign ready_seen = ready_pin;
+    end else begin : g_direct
+      assign ready_seen = in_ready;
+    end
+  endgenerate
+
+  assign arriving = in_valid & ready_seen;
+  assign stored = count != 2'd0;
+  assign cand_valid = stored | arriving;
+  assign pop = take & stored;
+  assign push = arriving & (stored | !take);
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      in_ready <= 1'b1;
+    end else begin
+      count <= count_next;
+      in_ready <= count_next == 2'd0;
+    end
+  end
+
+  // Entries and merge select
+  generate
+    if (PIN_REGISTERED) begin : g_two
+      logic                  write_pointer;
+      logic                  read_pointer;
+      logic [1:0][WIDTH-1:0] entry;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_pointer <= 1'b0;
+          read_pointer <= 1'b0;
+        end else begin
+          write_pointer <= write_pointer ^ push;
+          read_pointer <= read_pointer ^ pop;
+        end
+      end
+
+      for (genvar i = 0; i < 2; i++) begin : g_entry
+        logic             entry_gclk;
+        logic [WIDTH-1:0] word;
+
+        sack_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (push && write_pointer == 1'(i)),
+          .test_enable (scan_en),
+          .gated_clk   (entry_gclk)
+        );
+
+        always_ff @(posedge entry_gclk) begin
+          word <= in_data;
+        end
+
+        assign entry[i] = word;
+      end
+
+      assign selected = (in_data & {WIDTH{grant & !stored}})
+                      | (entry[0] & {WIDTH{grant & stored & !read_pointer}})
+                      | (entry[1] & {WIDTH{grant & stored & read_pointer}});
+    end else begin : g_one
+      logic             entry_gclk;
+      logic [WIDTH-1:0] entry;
+
+      sack_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        entry <= in_data;
+      end
+
+      assign selected = (in_data & {WIDTH{grant & !stored}})
+                      | (entry & {WIDTH{grant & stored}});
+    end
+  endgenerate
+
+endmodule
