@@ -5,7 +5,7 @@
 // the SRAM pair, which leaves the pair free for a write-buffer drain
 // otherwise. The stage ends in the SRAM input latch and the B1 register.
 module bank_slot #(
-  parameter int EVICT_DEPTH = 4
+  parameter int EVICT_DEPTH = 6
 ) (
   input  logic                  clk,
   input  logic                  reset,

@@ -4,7 +4,7 @@
 // leave through queues whose heads are the port registers. Every port is
 // registered next to its pin.
 module sack_bank #(
-  parameter int EVICT_DEPTH = 4
+  parameter int EVICT_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
