@@ -67,10 +67,11 @@ that the last transfer that a port took lands in logic that is not in reset.
 ``test_mode`` bypasses both synchronizers, so that scan controls every flop's
 reset.
 
-The banks get the core reset from the top on their ``rst_n`` port, register
-it at the pin, and are reset one cycle after the spine. No spine station can
-send into a bank in that cycle, because the spine's arrival and fill paths
-are empty from the spine's own reset on.
+The banks get the core reset from the top on their ``rst_n`` port and
+register it at the pin. The spine's own reset is held one cycle longer than
+the banks' ``rst_n``, so that spine and banks leave reset on the same edge and
+the spine never samples a bank output from before the bank's reset. The
+ports still fall one cycle before the spine is reset.
 
 Top units and latency
 ---------------------
@@ -89,9 +90,14 @@ the lower row, with column 0 at the west end.
   from the east in turn, through two-entry skid buffers, so one event stream
   crosses any cut of the spine. Column 0's merge register is the
   ``evt_data`` port register.
-* Evictions are chained alike toward the centre of the spine and leave north
-  through the centre channel to the port register in the north strip. Fills
-  come the other way and are routed to their bank on fill credits.
+* Evictions gather at the centre of the spine. The end columns merge their
+  two banks in a merge register each (columns 0 and 3), and the centre merge
+  takes those two streams and the four banks of columns 1 and 2 in turn. Its
+  output goes north through the centre channel to the port register in the
+  north strip. This keeps about 770 flops out of the spine, at the price of
+  three eviction streams on each side of the centre over the last 60 um
+  (see the floorplan). Fills come the other way and are routed to their
+  bank on fill credits.
 * The AHB-Lite slave in the south strip reaches the core-domain register
   block through a request and acknowledge handshake.
 

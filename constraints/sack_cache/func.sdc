@@ -1,0 +1,102 @@
+# sack_cache, functional mode (ps, fF)
+
+# Core clock
+create_clock -name clk -period 840 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Fabric clock
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Test controls held low in functional operation
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Arrivals and credit return
+set_input_delay {*}$core -max 546 [get_ports {arr_valid arr_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {arr_valid arr_data[*]}]
+set_output_delay {*}$core -max 546 [get_ports arr_credit]
+set_output_delay {*}$core -min 0 [get_ports arr_credit]
+
+# Events
+set_output_delay {*}$core -max 340 [get_ports {evt_valid evt_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {evt_valid evt_data[*]}]
+set_input_delay {*}$core -max 340 [get_ports evt_ready]
+set_input_delay {*}$core -min 0 [get_ports evt_ready]
+
+# Fills
+set_input_delay {*}$core -max 420 [get_ports {fill_valid fill_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_data[*]}]
+set_output_delay {*}$core -max 420 [get_ports fill_ready]
+set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+# Evictions
+set_output_delay {*}$core -max 420 [get_ports {evict_valid evict_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {evict_valid evict_data[*]}]
+set_input_delay {*}$core -max 420 [get_ports evict_ready]
+set_input_delay {*}$core -min 0 [get_ports evict_ready]
+
+# AHB-Lite
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric -max 900 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 900 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Scan
+# Chains 0 to 7 shift on the core clock and chain 8 on the fabric clock.
+# Their ports get half of the period outside in functional mode.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 420 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 420 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 1000 [get_ports scan_in[8]]
+set_input_delay {*}$fabric -min 0 [get_ports scan_in[8]]
+set_output_delay {*}$fabric -max 1000 [get_ports scan_out[8]]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out[8]]
+
+# Resets
+# rst_n and hresetn are asynchronous and enter through two-flop
+# synchronizers. Each is referred to its synchronizer's clock and bounded to
+# one period of it, so that the pin reaches the first stage well inside the
+# resolution cycle, and its hold check is dropped because no clock launches
+# it.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$fabric 0 [get_ports hresetn]
+set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous core reset: no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+# Asynchronous fabric reset: no hold relation to hclk
+set_false_path -hold -from [get_ports hresetn]
+
+# Crossings
+# The AHB-Lite request and acknowledge cross through two-flop
+# synchronizers, and the address, data and read word are held stable from
+# launch until the synchronized handshake uses them. Every path between the
+# clocks is bounded to one period of the capturing clock, which keeps the
+# held words settled before the earliest edge that a synchronizer output can
+# select them on. Hold is not checked, because the clocks are asynchronous.
+set_max_delay 840 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Asynchronous clocks: the fabric-to-core bound above replaces hold
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Asynchronous clocks: the core-to-fabric bound above replaces hold
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -1,0 +1,58 @@
+# sack_cache, scan shift mode (ps, fF)
+
+# Shift clocks
+# Both clock ports shift at 100 MHz from the tester, and no chain crosses
+# between them.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Test controls held for shifting
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+# Half of the shift period outside every pin.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+set core_inputs [get_ports {arr_valid arr_data[*] evt_ready fill_valid fill_data[*] evict_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_outputs [get_ports {arr_credit evt_valid evt_data[*] fill_ready evict_valid evict_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[8]}]
+set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[8]}]
+set_input_delay {*}$core -max 5000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$fabric -max 5000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 5000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Resets
+# test_mode passes rst_n and hresetn straight to the logic, so in shift they
+# act as ordinary test inputs and get half of the shift period.
+set_input_delay {*}$core -max 5000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$fabric -max 5000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# Crossings
+# The functional crossings keep their bound at the shift clocks, because the
+# two tester clocks have no fixed phase in the shift procedure.
+set_max_delay 840 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Unrelated tester clocks: the fabric-to-core bound above replaces hold
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Unrelated tester clocks: the core-to-fabric bound above replaces hold
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -1,0 +1,39 @@
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+
+open_stage $out/4_1_global.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells $dont_use]
+estimate_parasitics -placement
+
+# Partial blockages
+# They steer the global placer only. The legalizer takes them as hard and
+# cannot move the cells that stand in them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {$density > 0 && $density < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Electrical repair
+repair_design
+detailed_placement
+
+# Setup repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes $repair_passes
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+check_constrained
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 5 -format end > $out/reports/place_setup_end.rpt
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 > $out/reports/place_setup_path.rpt
+report_design_area
+report_cell_usage -file $out/reports/place_cells.rpt
+
+write_db $out/4_place.odb

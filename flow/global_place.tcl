@@ -1,0 +1,20 @@
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+
+open_stage $out/3_pdn.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells $dont_use]
+
+# Placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains
+source flow/scan_stitch.tcl
+check_constrained
+
+# Timing estimate
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+write_db $out/4_1_global.odb

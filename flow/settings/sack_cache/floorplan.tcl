@@ -1,0 +1,57 @@
+# sack_cache floorplan
+
+# Outline
+# Two rows of four partitions face each other across the spine. The spine's
+# height comes from its busiest cut, about 630 horizontal wires (the arrival
+# and fill buses, one event and one eviction stream, control and scan). M4
+# and M6 give 36 tracks per um, and at 60% use of them the cut needs 29 um,
+# so the spine is 30 um high. The north strip holds the fill and eviction port
+# registers and the south strip the AHB-Lite and scan ports.
+set core_margin 1.08
+set channel 12.0
+set spine 30.0
+set north_strip 8.0
+set south_strip 8.0
+set side_strip 2.16
+set macro_halo 1.08
+
+# Channels take buffers and routes, not logic, so the placer may fill only
+# a fifth of them.
+set channel_density 0.2
+
+# Hardened blocks
+set block_lefs {build/sack_bank/sack_bank.lef}
+set block_libs {build/sack_bank/sack_bank_SS.lib}
+
+# Pins
+# Arrivals and events enter the spine from the west, fills and evictions
+# come from the north over the centre channel, AHB-Lite and scan from the
+# south. The west span is set to the spine's height by the floorplan script.
+set pin_edges {
+    left {
+        layers {M4 M6}
+        span {0.45 0.55}
+        groups {
+            {arr_valid arr_data* arr_credit}
+            {clk rst_n}
+            {evt_valid evt_data* evt_ready}
+        }
+    }
+    top {
+        layers {M5 M7}
+        span {0.25 0.75}
+        groups {
+            {fill_valid fill_data* fill_ready}
+            {evict_valid evict_data* evict_ready}
+        }
+    }
+    bottom {
+        layers {M5 M7}
+        span {0.3 0.7}
+        groups {
+            {hclk hresetn}
+            {ahb_*}
+            {scan_en test_mode scan_in* scan_out*}
+        }
+    }
+}

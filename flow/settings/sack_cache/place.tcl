@@ -1,0 +1,16 @@
+# sack_cache placement
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set repair_passes 10
+
+# Scan
+# Chains 0 to 7 run through the top's own core-clock flops and then through
+# bank k, whose four chains the RTL already joins. Chain 8 holds the fabric
+# clock's flops.
+set scan_domains {
+    {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}
+          {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]} {scan_in[7] scan_out[7]}}}
+    {hclk {{scan_in[8] scan_out[8]}}}
+}

@@ -1,0 +1,9 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area (um2)
+bank_abc_mapping,sack_bank,synthesis,-96,-11818,not run,not run,not run,7658
+bank_first_synthesis,sack_bank,synthesis,not timed,not timed,not run,not run,not run,8072
+bank_place_trial first,sack_bank,detailed placement,-6.7,-19.3,not run,not run,not run,7822
+bank_place_trial second RTL,sack_bank,detailed placement,0.6,0,not run,not run,not run,7838
+bank_place_trial third RTL,sack_bank,detailed placement,-4.1,-4.1,not run,not run,not run,7791
+bank_place_trial depth 6,sack_bank,detailed placement,-36.1,-2208,not run,not run,not run,8246
+top_first_synthesis,sack_cache,synthesis,not timed,not timed,not run,not run,not run,4697
+top_place_trial,sack_cache,detailed placement,-32.6,-479,not run,not run,not run,130413
