@@ -1,0 +1,139 @@
+// Event and eviction ports held low under full load
+
+  // R6: evt_ready and evict_ready low for long stretches, then released
+  task automatic test_backpressure();
+    logic [23:0] conns[$];
+    logic [23:0] crowd[$];
+    logic [23:0] group[$];
+    longint      start;
+    int          accepted_start;
+    bit          fill_ready_fell;
+    real         rate;
+
+    pick_conns(conns, 64, 15);
+    preload(conns);
+    for (int line = 0; line < 512 && crowd.size() < 32; line += 7) begin
+      if (conns.find_first_index(c) with (line_key(c) == line_key(make_conn(6, line, 16))).size() == 0) begin
+        crowd.push_back(make_conn(6, line, 16));
+      end
+    end
+    preload(crowd);
+    settle();
+    traffic_conns = conns;
+    for (int i = 0; i < 24; i++) begin
+      rival_conns.push_back(rival_of(conns[i]));
+    end
+    fill_on_miss = 1'b1;
+    rival_pct = 3;
+    burst_pct = 2;
+    loss_pct = 5;
+    wait_credits();
+    generator_on = 1'b1;
+    wait_cycles(500);
+
+    // With events held the banks stop taking arrivals, and credits stop. Only misses are sent
+    // meanwhile, because every one of them needs an event entry.
+    fill_on_miss = 1'b0;
+    rival_pct = 0;
+    pick_conns(traffic_conns, 64, 18);
+    evt_hold = 1'b1;
+    accepted_start = accepted_total;
+    wait_cycles(300);
+    $display("backpressure: %0d arrivals taken in the first 300 cycles of evt_ready low",
+             accepted_total - accepted_start);
+    accepted_start = accepted_total;
+    wait_cycles(300);
+    if (accepted_total != accepted_start) begin
+      fail("arrivals still taken 300 cycles after evt_ready fell");
+    end
+    evt_hold = 1'b0;
+    wait_cycles(100);
+    traffic_conns = conns;
+    fill_on_miss = 1'b1;
+    rival_pct = 3;
+    wait_cycles(300);
+
+    // With evictions held, hits keep flowing while fills stop
+    rival_pct = 6;
+    evict_hold = 1'b1;
+    fill_ready_fell = 1'b0;
+    start = cycle;
+    accepted_start = accepted_total;
+    for (int i = 0; i < 32; i++) begin
+      script.push_back(fill_step(rival_of(crowd[i])));
+      traffic_conns.push_back(crowd[i]);
+    end
+    for (int i = 0; i < 800; i++) begin
+      @(negedge clk);
+      if (fill_valid && !fill_ready) fill_ready_fell = 1'b1;
+    end
+    rate = 100.0 * real'(accepted_total - accepted_start) / real'(cycle - start);
+    $display("backpressure: %.1f arrivals per 100 cycles with evict_ready low", rate);
+    if (rate < 90.0) begin
+      fail($sformatf("arrivals slowed to %.1f per 100 cycles while evict_ready was low", rate));
+    end
+    if (!fill_ready_fell) begin
+      fail("fill_ready never fell with 32 evicting fills to one bank and evict_ready low");
+    end
+
+    // Traffic only to connections whose evictions wait, so that every arrival misses
+    traffic_conns.delete();
+    foreach (crowd[i]) begin
+      if (owner_of(int'(rival_of(crowd[i]))) == LENT) traffic_conns.push_back(crowd[i]);
+    end
+    $display("backpressure: %0d connections wait for their evictions", traffic_conns.size());
+    wait_cycles(300);
+    evict_hold = 1'b0;
+    traffic_conns = conns;
+    rival_pct = 3;
+    wait_cycles(300);
+
+    // One to twelve evicting fills held in every bank, then released
+    traffic_conns = conns;
+    for (int held = 1; held <= 12; held++) begin
+      group.delete();
+      for (int i = 0; i < held; i++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          group.push_back(make_conn(bank, 3 * i + 200, 70 + held));
+        end
+      end
+      preload(group);
+      settle();
+      generator_on = 1'b1;
+      evict_hold = 1'b1;
+      foreach (group[i]) begin
+        fill_queue.push_back(fill_step(rival_of(group[i], 4)).fill);
+      end
+      wait_cycles(60);
+      evict_hold = 1'b0;
+      wait_cycles(40);
+      generator_on = 1'b0;
+      settle();
+    end
+    generator_on = 1'b1;
+
+    // Both ready inputs at random
+    evt_stall_pct = 50;
+    evict_stall_pct = 50;
+    wait_cycles(2000);
+    evt_stall_pct = 90;
+    evict_stall_pct = 90;
+    wait_cycles(1000);
+    evt_stall_pct = 0;
+    evict_stall_pct = 0;
+
+    // Both held together, then released at once
+    evt_hold = 1'b1;
+    evict_hold = 1'b1;
+    wait_cycles(400);
+    evt_hold = 1'b0;
+    evict_hold = 1'b0;
+    wait_cycles(500);
+
+    // The manager takes misses with a full resend queue and drops the arrival
+    $display("backpressure: resend queue reached %0d of %0d, %0d arrivals dropped by the manager",
+             resend_high_water, RESEND_DEPTH, resend_drops);
+    if (resend_high_water < RESEND_DEPTH || resend_drops == 0) begin
+      fail("the manager's resend queue never filled");
+    end
+  endtask

@@ -1,0 +1,124 @@
+// Flush while arrivals and fills keep coming
+
+  task automatic test_flush();
+    logic [23:0] conns[$];
+    logic [23:0] lone[$];
+    logic [31:0] value;
+    bit          seen_busy;
+    longint      start;
+    int          evictions_before;
+    int          resident;
+
+    pick_conns(conns, 96, 25);
+    preload(conns);
+    traffic_conns = conns;
+    for (int i = 0; i < 16; i++) begin
+      rival_conns.push_back(rival_of(conns[i * 5]));
+    end
+    fill_on_miss = 1'b1;
+    rival_pct = 3;
+    wait_credits();
+    generator_on = 1'b1;
+    wait_cycles(800);
+    settle();
+
+    // Traffic runs on, and fills wait until their line has been stepped
+    resident = 0;
+    for (int key = 0; key < 4096; key++) begin
+      resident += int'(board.resident_valid[key]);
+      flush_blocked[key] = !board.resident_valid[key];
+    end
+    fill_on_miss = 1'b0;
+    generator_on = 1'b1;
+    wait_cycles(40);
+    evictions_before = epoch_evictions;
+    board.flush_started(cycle);
+    fill_on_miss = 1'b1;
+    reg_write(REG_FLUSH, 32'h1);
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b11) begin
+      fail($sformatf("STATUS reads 0x%08h just after FLUSH was written", value));
+    end
+
+    // A second FLUSH while one runs changes nothing
+    reg_write(REG_FLUSH, 32'h1);
+    reg_expect(REG_FLUSH, 32'h0, "FLUSH reads");
+    seen_busy = 1'b1;
+    start = cycle;
+    while (seen_busy) begin
+      reg_read(REG_STATUS, value);
+      seen_busy = value[1];
+      if (cycle - start > 20000) begin
+        fail("STATUS.FLUSH_BUSY never fell");
+        break;
+      end
+    end
+    $display("flush: %0d lines resident, busy for %0d cycles", resident, cycle - start);
+    for (int key = 0; key < 4096; key++) begin
+      flush_blocked[key] = 1'b0;
+    end
+    wait_cycles(1000);
+    generator_on = 1'b0;
+    settle();
+    if (epoch_evictions - evictions_before < resident) begin
+      fail($sformatf("%0d evictions for %0d resident lines", epoch_evictions - evictions_before, resident));
+    end
+
+    // A flush with evictions held back, then released
+    generator_on = 1'b1;
+    fill_on_miss = 1'b0;
+    wait_cycles(200);
+    generator_on = 1'b0;
+    settle();
+    preload(conns);
+    settle();
+    generator_on = 1'b1;
+    evict_hold = 1'b1;
+    for (int key = 0; key < 4096; key++) begin
+      flush_blocked[key] = !board.resident_valid[key];
+    end
+    board.flush_started(cycle);
+    reg_write(REG_FLUSH, 32'h1);
+    wait_cycles(600);
+    evict_hold = 1'b0;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (value[1]);
+    for (int key = 0; key < 4096; key++) begin
+      flush_blocked[key] = 1'b0;
+    end
+    generator_on = 1'b0;
+    settle();
+
+    // FLUSH_BUSY stays up while one bank alone has evictions waiting
+    flush_all();
+    settle();
+    for (int bank = 0; bank < 8; bank++) begin
+      lone.delete();
+      for (int i = 0; i < 48; i++) begin
+        lone.push_back(make_conn(bank, 10 * i + 3, 45));
+      end
+      preload(lone);
+      settle();
+      evict_hold = 1'b1;
+      for (int key = 0; key < 4096; key++) begin
+        flush_blocked[key] = 1'b1;
+      end
+      board.flush_started(cycle);
+      reg_write(REG_FLUSH, 32'h1);
+      wait_cycles(900);
+      reg_read(REG_STATUS, value);
+      if (!value[1]) begin
+        fail($sformatf("STATUS.FLUSH_BUSY fell while bank %0d still held lines to evict", bank));
+      end
+      evict_hold = 1'b0;
+      start = cycle;
+      do begin
+        reg_read(REG_STATUS, value);
+      end while (value[1] && cycle - start < 5000);
+      for (int key = 0; key < 4096; key++) begin
+        flush_blocked[key] = 1'b0;
+      end
+      settle();
+    end
+  endtask
