@@ -155,7 +155,10 @@ input FIFO. While ``CTRL.ENABLE`` is 0, the cache returns no credit; credits
 that were due are returned after ``ENABLE`` is set again.
 
 An arrival that meets a full input FIFO (the sender spent a credit that it
-did not hold) is dropped and sets ``ERROR.CREDIT_OVERRUN``. Arrivals that meet
+did not hold) is dropped and sets ``ERROR.CREDIT_OVERRUN``. An overrun that
+the FIFO still absorbs, because arrivals leave it toward the banks, is not
+detected. After any overrun the number of credits that the cache returns is
+undefined, and the sender must be reset with the core. Arrivals that meet
 a core reset, in the cycles in which the reset is being taken, are dropped.
 
 Line word (fill and eviction)

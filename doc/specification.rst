@@ -282,3 +282,83 @@ When it takes the ``RESET`` event, it takes back every lent connection and
 restarts it from that base with an empty window.
 
 The rules the manager must keep are listed in the integration notes.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition has its port edge at the bottom. Each SRAM pair stands in a
+column against a side edge, the window SRAM above its meta SRAM, with their
+pins (all on the SRAMs' left edge, on M4) facing the logic in the middle, so
+the left column is mirrored. All ports lie on the bottom edge between the
+columns, grouped by interface in the order of the spine's buses (arrivals,
+fills, events, evictions, then clock, reset, control and status, then scan),
+alternating between M3 and M5. Signals route on M2 to M6, and the supply
+pins are the M6 straps.
+
+The outline comes from the measured cell area at 54% utilization. At
+``EVICT_DEPTH`` 6 the synthesized cells take 3,944 um² and the four SRAMs
+4,213 um² by their LEF outlines, so the core needs
+(3,944 + 4,213) / 0.54 = 15,106 um². The SRAM column (84 um window SRAM,
+2.16 um gap, 42 um meta SRAM) and a 2.7 um band of rows beneath it set the
+core height to 130.95 um, and the width follows as 115.4 um. With a 1.08 um
+margin the die is 117.6 by 133.1 um, against the plan's first guess of about
+106 by 132 um (which assumed about 3,400 um² of cells).
+
+Top
+~~~
+
+Two rows of four partitions face each other across the spine. Bank k stands
+in column k mod 4. The upper row (``u_bank0`` to ``u_bank3``) is placed R0
+with its ports facing down, and the lower row (``u_bank4`` to ``u_bank7``)
+is placed MX with its ports facing up. Neighbouring partitions stand 12 um
+apart, on a 0.144 um pitch common to the M3 and M5 tracks so that their pins
+land on the top's tracks. The channels hold buffers and the north and south
+routes, and the placer may fill at most a fifth of them.
+
+The spine is 30 um high. Its busiest cut in the plan carries about 630
+horizontal wires: the arrival bus (55), the fill bus (193), one event stream
+(97), one eviction stream (193), and credits, control, status and scan. M4 and
+M6 give 36 tracks per um together, so at 60% use the cut needs 29 um. Note
+that the eviction merge at the centre takes the four centre banks directly
+(see the top units), so over the last 60 um on either side of the centre two
+more eviction streams cross the cut, about 1,020 wires in all. That stretch
+needs about 47 um at 60% use, or 28 um at full use, so its congestion must be
+judged at global route. A north strip of 8 um holds the fill and eviction port
+registers and a south strip of 8 um the AHB-Lite and scan ports, both reached
+through the centre channel. Arrivals and events enter at the west end of the
+spine, where ``clk`` and ``rst_n`` also enter, and ``hclk`` and ``hresetn``
+enter on the south edge.
+
+With partitions of 117.6 by 133.1 um, the die is 512.4 by 314.6 um. The top
+routes signals on M2 to M7, and M8 and M9 carry only power.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 546 ps outside the block
+for arrivals and credit returns, 340 ps for events, 420 ps for fills and
+evictions, and 900 ps of the 2 ns fabric clock for AHB-Lite, each counted
+from the mean clock arrival at the port registers. That leaves 269 ps inside
+for an arrival, after 25 ps of uncertainty, so ``arr_valid`` and ``arr_data``
+go straight into the port register.
+
+Every partition port is registered next to its pin and faces a spine
+register across one wire, so the partition's budget is half the period each
+way: 420 ps outside and 395 ps inside after the uncertainty. The spine's
+share must hold the station's clock-to-output (about 50 ps at the slow
+corner) and the buffered wire from the station to the farthest bank pin.
+Only flat timing across both levels, which has not been run yet, shows
+whether the split holds.
+
+Power
+-----
+
+The partition has M1 and M2 rails and M5 and M6 straps, which also cross the
+SRAMs' M4 supply pins. The top adds M7 straps that land on the partitions' M6
+pins and an M8 and M9 mesh, fed at points on M9 that stand for the chip
+grid. The 3% static drop limit is shared out as 1.0% inside a partition and
+2.0% in the top, because the two drops add. The SRAMs are taken at 4 mW for
+each 256x128 and 2.5 mW for each 256x64 (estimates), 13 mW for a bank.

@@ -88,9 +88,9 @@
     rival_pct = 3;
     wait_cycles(300);
 
-    // One to twelve evicting fills held in every bank, then released
+    // Up to 24 evicting fills held in every bank, then released
     traffic_conns = conns;
-    for (int held = 1; held <= 12; held++) begin
+    for (int held = 2; held <= 24; held += held < 8 ? 2 : 8) begin
       group.delete();
       for (int i = 0; i < held; i++) begin
         for (int bank = 0; bank < 8; bank++) begin

@@ -17,11 +17,53 @@ bottom edge, which faces the spine.
 
 ## Targets and results
 
-FIGURES_TABLE
+All figures come from the sources of commit 573fb57 (flow and RTL), at the
+slow corner with ideal clocks and placement parasitics unless a row says
+otherwise. Timing rests on the SRAMs' typical-only view with a 10% derate, so
+it is an estimate.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 at sign-off; placed within 5% (-42 ps) | partition -36.1 ps (TNS -2.2 ns), top -32.6 ps (TNS -0.48 ns) after placement | `bank_place_trial` (depth 6), `top_place_trial` |
+| sustained arrival rate | >= 98 per 100 cycles | 100.00 | testbench `test=workload` |
+| arrival to event without contention | <= 13 cycles | 12 | testbench `test=latency` |
+| partition cells | about 24,000 | 23,324 at `EVICT_DEPTH` 6 | `bank_first_synthesis` |
+| top's own cells | about 12,000 | 25,116 | `top_first_synthesis` |
+| partition start utilization | 54% | 54.3% at the floorplan, 55% after placement | `bank_place_trial` |
+| channels between partitions | at most 12 um | 11.90 um | `top_place_trial` (floorplan check) |
+| SLVT cells | at most 35% | 1.8% (partition) | `bank_place_trial` (floorplan check) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | not run | |
+| static IR drop | 1.0% partition, 2.0% top | not run | |
+| routing, DRC, LVS, antennas | clean | not run | |
+
 
 ## What is closed and what is open
 
-STATUS_TEXT
+Closed:
+
+* The specification (`doc/specification.rst`, `doc/interface.rst`), the
+  integration notes and the review table (`doc/design_review.rst`).
+* The whole RTL of both levels, at full size, with `EVICT_DEPTH` set to 6
+  from the first synthesis.
+* The testbench: twelve runs pass on the RTL, and its mutants run in CI.
+* Both levels synthesized with scan flops and clock gates, floorplanned,
+  given a power grid and placed at 840 ps, within 5% of the period.
+
+Open:
+
+* Clock trees, routing, GDS, hand-off views and a whole `signoff run` at
+  either level have not been made, so nothing is signed off. Hold, IR drop,
+  DRC, LVS and flat timing across both levels are not run.
+* The top's own logic is about twice the planned 12,000 cells, mostly in
+  the skid buffers of the eviction and event paths (`top_first_synthesis`).
+* Near the centre of the spine three eviction streams cross each cut, about
+  1,020 wires against the 630 that set the spine's height. Global route must
+  show whether it fits.
+* A long in-order burst to one connection holds once every 128 arrivals
+  (99.2% of the cycle rate), as the specification states.
+* The partition's timing view is written from its placed database at the
+  slow corner only.
+
 
 ## Test command
 
