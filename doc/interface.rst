@@ -335,7 +335,30 @@ applied to the new connection's state. Each bank takes ``EVICT_DEPTH``
 back-to-back evicting fills without lowering ``fill_ready`` on their account.
 
 Events and evictions of one connection leave in the order of the arrivals and
-fills that caused them. The order between different connections is free.
+fills that caused them. The order between different connections is free,
+within one fairness rule: every merge on the way to a port serves its
+waiting inputs in turn (round robin), so while the port takes a word in every
+cycle, a word at the head of one merge input leaves that merge after at most
+as many other words as the merge has other inputs. The event merges of
+columns 0 to 2 have three inputs (their two banks and the stream from the
+east), and the merge of column 3 has two. The eviction merges of
+columns 0 and 3 have two inputs, and the centre merge has six.
+
+Rates within one bank
+~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM pair takes one access per cycle, a read or a write-back. With
+events and evictions taken as they come:
+
+* arrivals that hit lines not in flight, alternating between the two pairs,
+  are taken at one per cycle;
+* arrivals that hit different lines of one pair are taken at one per two
+  cycles or better, since each needs a read and a write-back in that pair;
+* arrivals to one connection are taken at one per cycle, but for one hold in
+  every 128 of a long in-order burst (see the specification).
+
+A bank that falls behind holds the arrival credits of its link, and the
+router then waits, so these rates show at ``arr_credit``.
 
 Flush
 ~~~~~
