@@ -67,9 +67,10 @@ Open:
 
 ## Test command
 
-    bash .ci/run
+    make ci
 
-which installs what it needs and runs `make ci`: the testbench and its
+CI runs it through `.ci/run`, which first checks and installs what it needs.
+It runs the testbench and its
 mutants through `signoff run --only lock,design,bench,mutants` on the top,
 the partition's flow through global placement with its own checks, the
 floorplan and scan check, and `signoff run --early` on each level.
