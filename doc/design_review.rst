@@ -176,9 +176,9 @@ outcome of each run is kept with the run records.
        at base 100 moves the acknowledgment back, the sender has already
        released 100 to 109, and X hangs.
      - serious
-     - The manager records the base of the last ``ACK`` or ``ACK_NACK`` it
-       took for each lent connection, and after ``RESET`` restarts the
-       connection from that base with an empty window.
+     - The manager records the highest base of the ``ACK`` and
+       ``ACK_NACK`` events it took for each lent connection, and after
+       ``RESET`` restarts the connection from that base with an empty window.
      - test=core_reset, message model
    * - S2
      - After the sweep, a fill for X is accepted before the manager has taken

@@ -100,16 +100,29 @@ must keep these rules:
 3. A connection counts as lent from the acceptance of its fill until an
    eviction of it has been accepted. A returned arrival for a connection that
    the manager owns is applied to its stored copy.
-4. For each lent connection, the manager records the base of the last
-   ``ACK`` or ``ACK_NACK`` event that it took. On ``RESET`` it takes back
-   every lent connection and restarts it from that base (or from its fill,
-   when no such event was taken) with an empty window. Acknowledgments then
-   never move back, and the remote sender retransmits what the cache lost.
-5. A fill word must be realigned: bit 0 of ``window`` is 0, ``count`` is the
+4. For each lent connection, the manager records the highest base (in
+   serial-number order) of the ``ACK`` and ``ACK_NACK`` events that it took,
+   starting from the fill's base. It keeps the highest, not the last, because
+   an eviction can overtake the events of its connection, so an ``ACK`` from
+   an earlier lending can arrive after a newer fill. On ``RESET`` it takes
+   back every lent connection and restarts it from that base with an empty
+   window. Acknowledgments then never move back, and the remote sender
+   retransmits what the cache lost.
+5. The base of every event that carries one (``NACK``, ``DUPLICATE`` and
+   ``BEYOND`` as well as ``ACK``) is sent to the remote sender as an
+   acknowledgment, and the manager acknowledges its copy's base for every
+   returned arrival that it applies. An ``ACK`` dropped by a core reset after
+   its connection was evicted is otherwise never sent again, and the sender's
+   retransmission, which then finds a duplicate, would not complete the
+   connection.
+6. From offering a fill until it is accepted, the manager sends returned
+   arrivals for that connection again instead of applying them, because the
+   offered word can no longer take the update.
+7. A fill word must be realigned: bit 0 of ``window`` is 0, ``count`` is the
    number of set bits, and ``length`` is the index of the highest set bit
    plus one, or 0 when none is set. The block does not check this, and the
    outcome of arrivals to a line filled with any other word is undefined.
-6. A connection that is already in the cache must not be filled again. Such a
+8. A connection that is already in the cache must not be filled again. Such a
    fill is dropped and sets the bank's bit in ``ERROR.FILL_DUPLICATE``.
 
 For example, a connection with base 100 that has received 102 and 103 is

@@ -498,9 +498,9 @@ the core is in reset and until the banks have cleared their lines:
 The banks then clear their lines (about 260 cycles). The first event after
 that is ``RESET``. ``fill_ready`` stays low, and no credit is returned, until
 the ``RESET`` event has been taken. The context manager must then take back
-every connection that it had lent and restart each one from the ``base`` of
-the last ``ACK`` or ``ACK_NACK`` event that it took for that connection (or
-from its fill, when none was taken), with an empty window. Acknowledgments
+every connection that it had lent and restart each one from the highest
+``base`` of the ``ACK`` and ``ACK_NACK`` events that it took for that
+connection (starting from its fill's base), with an empty window. Acknowledgments
 never move back, and the sender retransmits what the cache lost.
 
 Fabric reset alone

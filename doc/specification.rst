@@ -208,11 +208,22 @@ Merge and replay
 
 When the holder is B2, its window is not yet realigned. The arrival sets its
 bit in that frame, and B3 realigns the merged window. If the arrival's offset
-from the unaligned base is 128 or more, the arrival is held in the lookup
-stage for one cycle: B2 takes a bubble, B0 and B1 do not move, and in the
+from the unaligned base is 128 or more but less than 2\ :sup:`23` + 128, the
+arrival is held in the lookup stage for one cycle: B2 takes a bubble, B0 and B1 do not move, and in the
 next cycle the held arrival finds its line in B3, realigned, and is applied
-there. The younger operations stay behind it, so order is kept. An offset
-below the unaligned base stays below any later base, and needs no hold.
+there. The younger operations stay behind it, so order is kept. The realigned base
+lies at most 128 past the unaligned one, so an offset from 2\ :sup:`23`
+to 2\ :sup:`23` + 127 (below the unaligned base) may lie beyond the
+realigned one, and is held as well. A lower offset stays below any later
+base and needs no hold. The pipeline model found this case: with base 100,
+psn 100 and then psn 100 + 2\ :sup:`23` one cycle apart must give ``ACK``
+101 and then ``BEYOND``, not ``DUPLICATE``.
+
+An arrival that merges into the state in B2 is in the frame of the operation
+ahead, so the shift that B3 finds includes that operation's advance. B3
+therefore reports an advance (``ACK``) only when the new base differs from
+the base of the operation ahead, which it carries. With base 100, psn 100
+and then psn 102 give ``ACK`` 101 and then ``NACK`` 101, not ``ACK_NACK``.
 
 Only an arrival that hits (a valid line with its tag) can hold. A state in
 B2 that a fill or flush step is installing is already realigned, so it never
@@ -246,8 +257,10 @@ that entry, so each line has at most one entry. Each pair's buffer holds
 in which B0 does not read that pair, except an entry whose line is the line of
 the operation that B0 starts in that cycle (it skipped its read and will take
 the entry in the next cycle). When a pair's buffer is full and the operation
-in B3 will add a new entry to it, B0 reads nothing from that pair in that
-cycle, so that an entry drains. Reads go first otherwise. A fill's write-back reaches the buffer four
+in the B3 register will add a new entry to it (its write-back lands at the
+end of the cycle), B0 starts no operation that reads that pair or that has
+the line of the oldest entry, so that the oldest entry drains in that
+cycle. Reads go first otherwise. A fill's write-back reaches the buffer four
 cycles after its read, so ``EVICT_DEPTH`` back-to-back fills to one pair
 leave ``EVICT_DEPTH - 4`` entries waiting while the last one reads and need
 one more for the write-back of that cycle: ``EVICT_DEPTH - 3`` in all. The
@@ -277,9 +290,15 @@ cache. It counts a connection as lent from the acceptance of its fill until
 an eviction of it has been accepted. It applies a returned arrival to its
 stored copy while it owns the connection, and sends a returned arrival for a
 lent connection again later on the arrival link. It records, for each lent
-connection, the base of the last ``ACK`` or ``ACK_NACK`` event that it took.
-When it takes the ``RESET`` event, it takes back every lent connection and
-restarts it from that base with an empty window.
+connection, the highest base of the ``ACK`` and ``ACK_NACK`` events that it
+took, starting from the fill's base. When it takes the ``RESET`` event, it
+takes back every lent connection and restarts it from that base with an
+empty window. The message model showed why the highest and not the last:
+an eviction can overtake the events of its connection, so an ``ACK`` from an
+earlier lending can be taken after a newer fill. It also showed that the base
+of every event that carries one must reach the sender as an acknowledgment,
+or a connection whose last ``ACK`` was dropped by a core reset after its
+eviction never completes.
 
 The rules the manager must keep are listed in the integration notes.
 

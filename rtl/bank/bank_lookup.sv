@@ -172,9 +172,11 @@ module bank_lookup (
   assign fill_tag = b1_payload[182:168];
   assign fill_duplicate = b1_fill && state_valid && state_tag == fill_tag;
 
-  // Replay hold, from the B2 register alone so that it is known early
+  // Replay hold, from the B2 register alone so that it is known early.
+  // An offset just past half the sequence space is below the unaligned base
+  // but may lie beyond the realigned one, so it holds too.
   assign hold_offset = psn - b2_base;
-  assign hold = b1_valid && arrival && from_b2 && !b2_replace && b2_state_valid && b2_tag == arrival_tag && hold_offset >= 24'd128 && hold_offset < 24'h800000;
+  assign hold = b1_valid && arrival && from_b2 && !b2_replace && b2_state_valid && b2_tag == arrival_tag && hold_offset >= 24'd128 && hold_offset < 24'h800080;
 
   // B2 register
   always_ff @(posedge clk) begin

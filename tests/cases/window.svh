@@ -77,6 +77,18 @@
       end
     end
 
+    // Half the sequence space ahead of a base that is about to move: one at a
+    // time, 100 + 2^23 lies beyond the new base 101, not below the old one
+    conn = make_conn(bank, 9'h0B8, 22);
+    window_fill(conn, empty_state(24'd100));
+    psns = {24'd100, 24'd100 + 24'h800000, 24'd100 + 24'h80007F, 24'd101, 24'd100 + 24'h800080};
+    send_psns(conn, psns, 0);
+    settle();
+    if (event_kind(last_event_word) != KIND_DUPLICATE || event_base(last_event_word) != 24'd102) begin
+      fail($sformatf("half-space case in bank %0d ended with %s, expected DUPLICATE at base 102", bank,
+                     describe_event(last_event_word)));
+    end
+
     // Offset 128 ahead of the base move
     conn = make_conn(bank, 9'h0B5, 22);
     window_fill(conn, full_window(24'd500, 1'b1));
