@@ -89,6 +89,18 @@
                      describe_event(last_event_word)));
     end
 
+    // The second arrival merges into the first one's unaligned state, and the
+    // shift that B3 finds includes the first one's advance: ACK 101, then NACK 101
+    conn = make_conn(bank, 9'h0B9, 22);
+    window_fill(conn, empty_state(24'd100));
+    psns = {24'd100, 24'd102};
+    send_psns(conn, psns, 0);
+    settle();
+    if (event_kind(last_event_word) != KIND_NACK || event_base(last_event_word) != 24'd101) begin
+      fail($sformatf("advance after a merge in bank %0d ended with %s, expected NACK at base 101", bank,
+                     describe_event(last_event_word)));
+    end
+
     // Offset 128 ahead of the base move
     conn = make_conn(bank, 9'h0B5, 22);
     window_fill(conn, full_window(24'd500, 1'b1));
