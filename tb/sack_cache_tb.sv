@@ -67,6 +67,7 @@ module sack_cache_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [8:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -98,7 +99,7 @@ module sack_cache_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
@@ -180,6 +181,14 @@ module sack_cache_tb;
   logic [191:0] last_evict_word = '0;
   int           events_taken = 0;
   int           evictions_taken = 0;
+  longint       evicted_cycle[int];
+
+  // Port logs that a test switches on around a measurement
+  bit           port_log_on = 1'b0;
+  logic [95:0]  event_log[$];
+  longint       event_log_cycle[$];
+  logic [63:0]  accept_log[$];
+  longint       accept_log_cycle[$];
 
   `include "sack_tb_traffic.svh"
   `include "sack_tb_ahb.svh"
@@ -306,6 +315,10 @@ module sack_cache_tb;
         first_accept_after_reset = cycle;
       end
       board.arrival_accepted(arrival);
+      if (port_log_on) begin
+        accept_log.push_back(arr_data);
+        accept_log_cycle.push_back(cycle);
+      end
     end
 
     // Words hold until taken. A core reset may drop what waits, but not the RESET event.
@@ -357,6 +370,10 @@ module sack_cache_tb;
       last_event_cycle = cycle;
       last_event_word = evt_data;
       events_taken++;
+      if (port_log_on) begin
+        event_log.push_back(evt_data);
+        event_log_cycle.push_back(cycle);
+      end
       take_event(evt_data);
     end
 
@@ -499,6 +516,7 @@ module sack_cache_tb;
     end
     owner[conn] = OWNED;
     stored[conn] = word[167:0];
+    evicted_cycle[conn] = cycle;
   endfunction
 
   // Every lent connection restarts from its last acknowledged base with an empty window
@@ -610,18 +628,61 @@ module sack_cache_tb;
     board.drain();
   endtask
 
+  function automatic void start_log();
+    event_log.delete();
+    event_log_cycle.delete();
+    accept_log.delete();
+    accept_log_cycle.delete();
+    port_log_on = 1'b1;
+  endfunction
+
+  // Connections that a flush must evict, taken as the flush starts
+  function automatic void resident_conns(output logic [23:0] conns[$]);
+    conns.delete();
+    for (int key = 0; key < 4096; key++) begin
+      if (board.resident_valid[key]) begin
+        conns.push_back(board.resident_conn[key]);
+      end
+    end
+  endfunction
+
+  // Once FLUSH_BUSY has fallen, every connection resident at the start has been evicted or is in
+  // the eviction queues. Those queues hold at most EVICT_DEPTH words a bank plus the merges, so
+  // 256 cycles with evict_ready high drain them.
+  task automatic check_flush_evicted(logic [23:0] conns[$], longint started, string what);
+    int missing;
+    int first;
+    for (int i = 0; i < 256; i++) begin
+      @(negedge clk);
+    end
+    missing = 0;
+    first = -1;
+    foreach (conns[i]) begin
+      if (!evicted_cycle.exists(int'(conns[i])) || evicted_cycle[int'(conns[i])] < started) begin
+        missing++;
+        if (first < 0) first = i;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%s: %0d of %0d connections resident at the start were not evicted 256 cycles after FLUSH_BUSY fell (first conn 0x%06h, bank %0d line 0x%03h)",
+                     what, missing, conns.size(), conns[first], bank_of(conns[first]), conns[first][8:0]));
+    end
+  endtask
+
   // Flush every bank and account for every eviction
   task automatic flush_all();
     logic [31:0] value;
+    logic [23:0] resident_before[$];
     bit          seen_busy;
     longint      start;
     for (int key = 0; key < 4096; key++) begin
       flush_blocked[key] = !board.resident_valid[key];
     end
+    resident_conns(resident_before);
     board.flush_started(cycle);
+    start = cycle;
     reg_write(REG_FLUSH, 32'h1);
     seen_busy = 1'b0;
-    start = cycle;
     forever begin
       reg_read(REG_STATUS, value);
       seen_busy |= value[1];
@@ -634,6 +695,7 @@ module sack_cache_tb;
     if (!seen_busy) begin
       fail("STATUS.FLUSH_BUSY was not seen high after FLUSH was written");
     end
+    check_flush_evicted(resident_before, start, "flush");
     for (int key = 0; key < 4096; key++) begin
       flush_blocked[key] = 1'b0;
     end

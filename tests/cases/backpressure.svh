@@ -1,5 +1,73 @@
 // Event and eviction ports held low under full load
 
+  // Two banks of one column fill their event queues behind evt_ready, which then stays high. Words
+  // already past the column's merge leave first, so the first dozen events are not judged. After
+  // that a run of one bank's events is a wait of the other bank's head word, as long as the other
+  // bank still has words queued.
+  task automatic check_event_merge(int column);
+    logic [23:0] conns[$];
+    logic [23:0] pick;
+    int          upper;
+    int          bank_of_event[$];
+    int          left[2];
+    int          run;
+    int          run_bank;
+    int          longest;
+    int          allowed;
+    int          side;
+
+    generator_on = 1'b0;
+    fill_on_miss = 1'b0;
+    settle();
+    wait_credits();
+    upper = 120 + column;
+    for (int i = 0; i < 48; i++) begin
+      for (int row = 0; row < 2; row++) begin
+        pick = make_conn(column + 4 * row, (7 * i + 100 * column + 3) % 512, upper);
+        if (owner_of(int'(pick)) == OWNED) begin
+          script.push_back(arrival_step(arrival_word(pick, take_next(int'(pick)))));
+        end
+      end
+    end
+
+    evt_hold = 1'b1;
+    wait_cycles(400);
+    start_log();
+    evt_hold = 1'b0;
+    wait_script();
+    quiesce();
+    port_log_on = 1'b0;
+
+    left = '{0, 0};
+    foreach (event_log[i]) begin
+      side = bank_of(event_conn(event_log[i])) == column ? 0 : 1;
+      bank_of_event.push_back(side);
+      left[side]++;
+    end
+    allowed = column == 3 ? 1 : 2;
+    longest = 0;
+    run = 0;
+    run_bank = -1;
+    foreach (bank_of_event[i]) begin
+      side = bank_of_event[i];
+      left[side]--;
+      run = side == run_bank ? run + 1 : 1;
+      run_bank = side;
+      if (i >= 12 && left[1 - side] >= 4 && run > longest) begin
+        longest = run;
+      end
+    end
+    $display("backpressure: column %0d merge, %0d events, longest run of one bank %0d while the other waited",
+             column, bank_of_event.size(), longest);
+    if (bank_of_event.size() < 80) begin
+      fail($sformatf("bench: only %0d events for the merge of column %0d", bank_of_event.size(), column));
+    end
+    if (longest > allowed) begin
+      fail($sformatf("event merge of column %0d let %0d words of one bank pass a waiting word of the other, at most %0d allowed",
+                     column, longest, allowed));
+    end
+  endtask
+
   // R6: evt_ready and evict_ready low for long stretches, then released
   task automatic test_backpressure();
     logic [23:0] conns[$];
@@ -135,5 +203,10 @@
              resend_high_water, RESEND_DEPTH, resend_drops);
     if (resend_high_water < RESEND_DEPTH || resend_drops == 0) begin
       fail("the manager's resend queue never filled");
+    end
+
+    // Round robin in every event merge
+    for (int column = 3; column >= 0; column--) begin
+      check_event_merge(column);
     end
   endtask

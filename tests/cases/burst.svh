@@ -1,5 +1,122 @@
 // Back-to-back arrivals to one connection
 
+  // Event latency of each arrival in the port logs, in order; one bank and one event per arrival
+  function automatic void log_latencies(output int latencies[$]);
+    latencies.delete();
+    foreach (accept_log_cycle[i]) begin
+      if (i < event_log_cycle.size()) begin
+        latencies.push_back(int'(event_log_cycle[i] - accept_log_cycle[i]));
+      end
+    end
+  endfunction
+
+  // Rates within one bank, for lines spread over both pairs
+  task automatic check_bank_rates(int bank);
+    logic [23:0] lines[2][$];
+    logic [23:0] both[$];
+    logic [23:0] pick;
+    int          latencies[$];
+    longint      span;
+
+    for (int k = 0; k < 8; k++) begin
+      lines[0].push_back(make_conn(bank, 32 * k + 1, 90));
+      lines[1].push_back(make_conn(bank, 32 * k + 9, 90));
+    end
+    both = {lines[0], lines[1]};
+    preload(both);
+    settle();
+    wait_credits();
+
+    // Hits alternating between the pairs, one per cycle
+    credit_run = 0;
+    credit_run_best = 0;
+    for (int i = 0; i < 256; i++) begin
+      pick = lines[i % 2][(i / 2) % 8];
+      script.push_back(arrival_step(arrival_word(pick, take_next(int'(pick)))));
+    end
+    wait_script();
+    if (credit_run_best < 256) begin
+      fail($sformatf("bank %0d: hits alternating between the pairs ran %0d cycles back to back, not 256",
+                     bank, credit_run_best));
+    end
+    quiesce(32);
+    wait_credits();
+
+    // Hits to different lines of one pair, one per two cycles or better
+    for (int pair = 0; pair < 2; pair++) begin
+      start_log();
+      for (int i = 0; i < 128; i++) begin
+        pick = lines[pair][i % 8];
+        script.push_back(arrival_step(arrival_word(pick, take_next(int'(pick)))));
+      end
+      wait_script();
+      port_log_on = 1'b0;
+      span = accept_log_cycle[$] - accept_log_cycle[0] + 1;
+      if (span > 256) begin
+        fail($sformatf("bank %0d: 128 hits to different lines of pair %0d took %0d cycles", bank, pair, span));
+      end
+      quiesce(32);
+      wait_credits();
+    end
+
+    // Hits to different lines of one pair, one every three cycles. Each write-back drains while the
+    // pair is idle, so the buffer never fills, no read waits and every event has the same latency.
+    for (int pair = 0; pair < 2; pair++) begin
+      start_log();
+      for (int i = 0; i < 24; i++) begin
+        pick = lines[pair][i % 8];
+        script.push_back(arrival_step(arrival_word(pick, peek_next(int'(pick)) - 24'd1 - 24'(i))));
+        script.push_back(idle_step());
+        script.push_back(idle_step());
+      end
+      wait_script();
+      quiesce(32);
+      port_log_on = 1'b0;
+      log_latencies(latencies);
+      if (latencies.size() != 24) begin
+        fail($sformatf("bank %0d: %0d events for 24 paced duplicates", bank, latencies.size()));
+      end
+      foreach (latencies[i]) begin
+        if (latencies[i] != latencies[0]) begin
+          fail($sformatf("bank %0d: paced hits to pair %0d, arrival %0d took %0d cycles, the first %0d",
+                         bank, pair, i, latencies[i], latencies[0]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Lines of both pairs at one SRAM address, so that only the pair tells their write-back entries
+  // apart. Five lines of pair 0 fill its buffer, and then the twin of the first is read.
+  task automatic check_twin_lines(int bank);
+    logic [23:0] twins[2][$];
+    logic [23:0] all[$];
+    logic [23:0] pick;
+
+    for (int k = 0; k < 6; k++) begin
+      twins[0].push_back(make_conn(bank, 32 * k + 2, 95));
+      twins[1].push_back(make_conn(bank, 32 * k + 10, 95));
+    end
+    all = {twins[0], twins[1]};
+    preload(all);
+    settle();
+    wait_credits();
+    for (int round = 0; round < 18; round++) begin
+      for (int j = 0; j < 5; j++) begin
+        pick = twins[0][(round + j) % 6];
+        script.push_back(arrival_step(arrival_word(pick, sprayed_psn(int'(pick)))));
+      end
+      pick = twins[1][round % 6];
+      script.push_back(arrival_step(arrival_word(pick, sprayed_psn(int'(pick)))));
+    end
+    for (int i = 0; i < 200; i++) begin
+      pick = all[$urandom_range(11)];
+      script.push_back(arrival_step(arrival_word(pick, sprayed_psn(int'(pick)))));
+    end
+    wait_script();
+    settle();
+  endtask
+
   task automatic test_burst();
     logic [23:0] first;
     logic [23:0] second;
@@ -86,5 +203,10 @@
     if (evictions_taken == 0 || last_evict_word[191:168] != first || last_evict_word[143:129] != '0
         || last_evict_word[127:0] != '0) begin
       fail($sformatf("eviction after an in-order burst: %s", describe_line(last_evict_word)));
+    end
+
+    for (int bank = 0; bank < 8; bank++) begin
+      check_bank_rates(bank);
+      check_twin_lines(bank);
     end
   endtask

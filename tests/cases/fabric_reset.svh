@@ -79,5 +79,34 @@
     reg_write(REG_CTRL, 32'h1);
     board.nack_k = 4'd0;
     reg_expect(REG_CTRL, 32'h1, "CTRL restored");
+
+    // With test_mode high the fabric reset passes its synchronizer and acts at the next hclk edge
+    for (int at = 0; at < 4; at++) begin
+      test_mode = 1'b1;
+      fork
+        ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, value, error);
+        begin
+          @(negedge hclk);
+          repeat (at + 1) @(negedge hclk);
+          hresetn = 1'b0;
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          @(posedge hclk);
+          #0.1;
+          if (!ahb_hreadyout || ahb_hresp) begin
+            fail($sformatf("test_mode high: ahb_hreadyout %0d, ahb_hresp %0d one hclk edge after hresetn fell",
+                           ahb_hreadyout, ahb_hresp));
+          end
+          repeat (3) @(negedge hclk);
+          hresetn = 1'b1;
+        end
+      join
+      repeat (4) @(negedge hclk);
+      test_mode = 1'b0;
+      ahb_transfer(1'b0, REG_ID, 32'h0, 3'd2, value, error);
+      if (error || value != 32'h5ACC0001) begin
+        fail($sformatf("first read after a fabric reset with test_mode high: 0x%08h", value));
+      end
+    end
     generator_on = 1'b0;
   endtask

@@ -3,13 +3,25 @@
   task automatic test_flush();
     logic [23:0] conns[$];
     logic [23:0] lone[$];
+    logic [23:0] resident_before[$];
+    logic [23:0] edge_line;
     logic [31:0] value;
     bit          seen_busy;
     longint      start;
+    longint      flush_cycle;
     int          evictions_before;
     int          resident;
 
+    // The first and last line of every bank take arrivals while their bank steps
     pick_conns(conns, 96, 25);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int j = 0; j < 2; j++) begin
+        edge_line = make_conn(bank, 511 * j, 26);
+        if (conns.find_first_index(c) with (line_key(c) == line_key(edge_line)).size() == 0) begin
+          conns.push_back(edge_line);
+        end
+      end
+    end
     preload(conns);
     traffic_conns = conns;
     for (int i = 0; i < 16; i++) begin
@@ -32,6 +44,8 @@
     generator_on = 1'b1;
     wait_cycles(40);
     evictions_before = epoch_evictions;
+    resident_conns(resident_before);
+    flush_cycle = cycle;
     board.flush_started(cycle);
     fill_on_miss = 1'b1;
     reg_write(REG_FLUSH, 32'h1);
@@ -54,6 +68,7 @@
       end
     end
     $display("flush: %0d lines resident, busy for %0d cycles", resident, cycle - start);
+    check_flush_evicted(resident_before, flush_cycle, "flush under traffic");
     for (int key = 0; key < 4096; key++) begin
       flush_blocked[key] = 1'b0;
     end
@@ -77,6 +92,8 @@
     for (int key = 0; key < 4096; key++) begin
       flush_blocked[key] = !board.resident_valid[key];
     end
+    resident_conns(resident_before);
+    flush_cycle = cycle;
     board.flush_started(cycle);
     reg_write(REG_FLUSH, 32'h1);
     wait_cycles(600);
@@ -84,6 +101,7 @@
     do begin
       reg_read(REG_STATUS, value);
     end while (value[1]);
+    check_flush_evicted(resident_before, flush_cycle, "flush with evictions held");
     for (int key = 0; key < 4096; key++) begin
       flush_blocked[key] = 1'b0;
     end
@@ -104,6 +122,8 @@
       for (int key = 0; key < 4096; key++) begin
         flush_blocked[key] = 1'b1;
       end
+      resident_conns(resident_before);
+      flush_cycle = cycle;
       board.flush_started(cycle);
       reg_write(REG_FLUSH, 32'h1);
       wait_cycles(900);
@@ -116,6 +136,10 @@
       do begin
         reg_read(REG_STATUS, value);
       end while (value[1] && cycle - start < 5000);
+      if (value[1]) begin
+        fail($sformatf("STATUS.FLUSH_BUSY still high 5000 cycles after bank %0d was released", bank));
+      end
+      check_flush_evicted(resident_before, flush_cycle, $sformatf("flush with bank %0d held", bank));
       for (int key = 0; key < 4096; key++) begin
         flush_blocked[key] = 1'b0;
       end

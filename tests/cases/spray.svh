@@ -1,5 +1,32 @@
 // Sprayed order over eight planes against the one-at-a-time rule
 
+  // A fill whose word carries a NACK state, then an arrival that sets a new bit without moving the
+  // base and one that moves it. The arrival trails the fill by `trail` idle steps, so that over the
+  // sweep it meets the fill's state in every stage it can be forwarded from.
+  task automatic fill_then_arrivals(logic [23:0] conn, bit nack, int trail);
+    logic [23:0] base;
+    logic [127:0] window;
+    base = 24'(int'(conn) * 3 + 1000);
+    window = '0;
+    window[2] = 1'b1;
+    window[5] = 1'b1;
+    set_stored(conn, window_state(base, window, nack));
+    next_psn[int'(conn)] = base + 24'd6;
+    script.push_back(fill_step(conn));
+    for (int i = 0; i < trail; i++) begin
+      script.push_back(idle_step());
+    end
+    script.push_back(arrival_step(arrival_word(conn, base + 24'd3)));
+    script.push_back(idle_step());
+    script.push_back(arrival_step(arrival_word(conn, base + 24'd4)));
+    script.push_back(idle_step());
+    script.push_back(arrival_step(arrival_word(conn, base + 24'd1)));
+    script.push_back(idle_step());
+    script.push_back(arrival_step(arrival_word(conn, base)));
+    script.push_back(idle_step());
+    script.push_back(arrival_step(arrival_word(conn, base + 24'd8)));
+  endtask
+
   // R4: back-to-back and one-gap sprayed arrivals to one connection
   task automatic test_spray();
     logic [23:0] conns[$];
@@ -54,6 +81,42 @@
       end
     end
     wait_script();
+    settle();
+
+    // A NACK reported by the arrival two ahead is not reported again, with and without a base move
+    patterns.delete();
+    patterns.push_back({2, 3});
+    patterns.push_back({2, 0, 4});
+    patterns.push_back({3, 0, 5, 1, 7});
+    patterns.push_back({1, 4, 0, 6, 2, 9});
+    foreach (patterns[p]) begin
+      pattern = patterns[p];
+      highest = 0;
+      foreach (pattern[i]) begin
+        if (pattern[i] > highest) highest = pattern[i];
+      end
+      foreach (conns[c]) begin
+        first = peek_next(int'(conns[c]));
+        foreach (pattern[i]) begin
+          script.push_back(arrival_step(arrival_word(conns[c], first + 24'(pattern[i]))));
+          script.push_back(idle_step());
+        end
+        next_psn[int'(conns[c])] = first + 24'(highest + 1);
+      end
+      wait_script();
+    end
+    settle();
+
+    // Fills carrying a NACK state and fills without one, each met by arrivals soon after
+    for (int trail = 0; trail < 12; trail++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        fill_then_arrivals(make_conn(bank, 40 * trail + 17, 110), 1'b1, trail);
+        fill_then_arrivals(make_conn(bank, 40 * trail + 29, 110), 1'b0, trail);
+      end
+      wait_script();
+    end
+    settle();
+
     traffic_conns = conns;
     loss_pct = 20;
     duplicate_pct = 5;
