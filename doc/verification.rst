@@ -87,9 +87,8 @@ Results
      - 28 of 30, 18 of 20 in control logic
      - the same with ``--seed 2``
    * - coverage
-     - 99.67% of lines and 98.43% of branches
-     - ``signoff run ... --only coverage``, on the bench before its last
-       additions
+     - 99.67% of lines and 99.37% of branches (goal 90% each)
+     - ``signoff run signoff/sack_cache.toml --only coverage``
 
 Survivors
 ---------
