@@ -45,7 +45,13 @@ Closed:
   integration notes and the review table (`doc/design_review.rst`).
 * The whole RTL of both levels, at full size, with `EVICT_DEPTH` set to 6
   from the first synthesis.
-* The testbench: twelve runs pass on the RTL, and its mutants run in CI.
+* The testbench: twelve runs pass on the RTL, 29 of 30 mutants and 20 of
+  20 in control logic are caught (in CI), and coverage is 99.67% of lines
+  and 99.37% of branches (`doc/verification.rst`).
+* The Murphi models of the protocol and the bank pipeline pass, and each of
+  their 18 fault switches is caught (`make model`, `make model-faults`,
+  outside CI; `doc/models.rst`). Their five findings are in the
+  specification.
 * Both levels synthesized with scan flops and clock gates, floorplanned,
   given a power grid and placed at 840 ps, within 5% of the period.
 
@@ -61,6 +67,12 @@ Open:
   show whether it fits.
 * A long in-order burst to one connection holds once every 128 arrivals
   (99.2% of the cycle rate), as the specification states.
+* One default-draw mutant survives (equivalent, not proved) and four of the
+  `--seed 2` draw; the testbench's manager would wrongly fail an old `ACK`
+  taken after a newer fill, an order the message model showed is legal
+  (`doc/verification.rst`).
+* The pipeline model checks its own write-buffer drain rule, not the RTL's
+  variant, and neither model covers depths other than 2.
 * The partition's timing view is written from its placed database at the
   slow corner only.
 
