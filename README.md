@@ -17,9 +17,12 @@ bottom edge, which faces the spine.
 
 ## Targets and results
 
-All figures come from the sources of commit 573fb57 (flow and RTL), at the
-slow corner with ideal clocks and placement parasitics unless a row says
-otherwise. Timing rests on the SRAMs' typical-only view with a 10% derate, so
+Timing, size and floorplan figures come from the sources of commit 573fb57
+(flow and RTL), at the slow corner with ideal clocks and placement
+parasitics. The lookup stage has changed since (the hold now also covers
+offsets just past half the sequence space), and placement was not run again
+on it. Testbench, mutant and coverage figures come from commit d928ed2, the
+testbench's last change. Timing rests on the SRAMs' typical-only view with a 10% derate, so
 it is an estimate.
 
 | target | specification | measured | run |
