@@ -111,6 +111,26 @@ sack_bank-views: $(BLOCK_VIEWS_sack_cache)
 
 $(foreach level,sack_bank sack_cache,$(eval $(call level_rules,$(level))))
 
+# Clock tree and global route of the partition
+build/sack_bank/5_cts.sum: FORCE build/sack_bank/4_place.odb $(COMMON) flow/cts.tcl \
+		flow/settings/sack_bank/place.tcl flow/settings/sack_bank/cts.tcl constraints/sack_bank/func.sdc
+	$(checksum)
+
+build/sack_bank/5_cts.odb: build/sack_bank/5_cts.sum
+	LEVEL=sack_bank $(OPENROAD) flow/cts.tcl 2>&1 | tee build/sack_bank/5_cts.log
+
+build/sack_bank/6_grt.sum: FORCE build/sack_bank/5_cts.odb $(COMMON) flow/global_route.tcl \
+		flow/settings/sack_bank/place.tcl flow/settings/sack_bank/cts.tcl flow/settings/sack_bank/route.tcl \
+		constraints/sack_bank/func.sdc
+	$(checksum)
+
+build/sack_bank/6_grt.odb: build/sack_bank/6_grt.sum
+	LEVEL=sack_bank $(OPENROAD) flow/global_route.tcl 2>&1 | tee build/sack_bank/6_grt.log
+
+.PHONY: sack_bank-cts sack_bank-grt
+sack_bank-cts: build/sack_bank/5_cts.odb
+sack_bank-grt: build/sack_bank/6_grt.odb
+
 # Floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fails
 check-floorplan: build/sack_bank/4_1_global.odb

@@ -70,12 +70,19 @@ was resized to the depth-6 netlist (115.4 um of core width instead of 107.2).
      - -147
      - -36.1 / -2,208
      - 8,246
+   * - half-space hold in the lookup stage
+     - 23,259
+     - -216
+     - -8.8 / -8.8
+     - 8,252
 
-All four are inside the aim of 5% of the period (-42 ps), the last with 6 ps
-to spare. Its worst path runs from a meta SRAM's output through the
+All five are inside the aim of 5% of the period (-42 ps). The last pass
+came from the flow's own rerun after the lookup stage's hold was widened to
+offsets just past half the sequence space (the pipeline model's finding).
+The fourth, with 6 ps to spare, had its worst path from a meta SRAM's output through the
 forwarding select and the offset into ``b2_duplicate``, the window bit test
 at the offset. The first pass made 1,041 threshold swaps (about 5% of the
-cells). After the last, the floorplan check counted 1.8% SLVT cells, against
+cells). After the fourth, the floorplan check counted 1.8% SLVT cells, against
 the limit of 35%, and all 13 of its checks passed.
 
 Two runs of the detailed placement stage on the same inputs, at 8 threads,

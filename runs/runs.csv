@@ -5,5 +5,7 @@ bank_place_trial first,sack_bank,detailed placement,-6.7,-19.3,not run,not run,n
 bank_place_trial second RTL,sack_bank,detailed placement,0.6,0,not run,not run,not run,7838
 bank_place_trial third RTL,sack_bank,detailed placement,-4.1,-4.1,not run,not run,not run,7791
 bank_place_trial depth 6,sack_bank,detailed placement,-36.1,-2208,not run,not run,not run,8246
+bank_place_trial half-space hold,sack_bank,detailed placement,-8.8,-8.8,not run,not run,not run,8252
 top_first_synthesis,sack_cache,synthesis,not timed,not timed,not run,not run,not run,4697
 top_place_trial,sack_cache,detailed placement,-32.6,-479,not run,not run,not run,130413
+bank_clock_tree_trial,sack_bank,clock tree (reports only; no database written),-72.4,-6776,-59.3,not run,not run,8895

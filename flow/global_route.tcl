@@ -1,0 +1,61 @@
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+source flow/settings/$level/cts.tcl
+source flow/settings/$level/route.tcl
+
+# Slow and fast corners, as in the clock tree stage
+define_corners slow fast
+suppress_message STA 1212
+foreach corner {slow fast} kit_corner {SS FF} {
+    foreach file [concat [kit_libs $kit_corner $place_vts] $sram_libs $block_libs] {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [get_lib_cells $dont_use]
+
+# Global route
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+
+# Antennas
+# The kit's technology LEF carries no antenna rules, so check_antennas has
+# nothing to judge here and no diode cell exists to repair with. The stage
+# says so instead of reporting a clean result.
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr antenna_rules
+    }
+}
+if {$antenna_rules} {
+    repair_antennas
+    check_antennas -report_file $out/reports/grt_antennas.rpt
+} else {
+    puts "antennas: not checked, the technology LEF has no antenna rules"
+}
+
+# Reports
+estimate_parasitics -global_routing
+check_constrained
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $out/reports/grt_setup_end.rpt
+report_checks -path_delay max -corner slow -fields {slew capacitance fanout} -digits 1 > $out/reports/grt_setup_path.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $out/reports/grt_hold_end.rpt
+report_checks -path_delay min -corner fast -fields {slew capacitance fanout} -digits 1 > $out/reports/grt_hold_path.rpt
+report_design_area
+report_cell_usage -file $out/reports/grt_cells.rpt
+
+write_guides $out/route.guide
+write_db $out/6_grt.odb

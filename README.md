@@ -11,26 +11,26 @@ partition (`sack_bank`, four SRAMs each) around the shared top logic
 
 ![Placed bank partition](doc/images/sack_bank_place.png)
 
-The placed bank partition (`sack_bank`, run `bank_place_trial`): the window
+The placed bank partition (`sack_bank`, run `bank_place_trial`, half-space hold): the window
 and meta SRAM pairs stand against the side edges, and the ports lie on the
 bottom edge, which faces the spine.
 
 ## Targets and results
 
-Timing, size and floorplan figures come from the sources of commit 573fb57
-(flow and RTL), at the slow corner with ideal clocks and placement
-parasitics. The lookup stage has changed since (the hold now also covers
-offsets just past half the sequence space), and placement was not run again
-on it. Testbench, mutant and coverage figures come from commit d928ed2, the
+Timing, size and floorplan figures are at the slow corner with ideal clocks
+and placement parasitics. The partition's come from commit 22a05e0 (the hold
+in the lookup stage widened to offsets just past half the sequence space),
+and the top's from commit 573fb57, with the partition's views of that
+commit. Testbench, mutant and coverage figures come from commit d928ed2, the
 testbench's last change. Timing rests on the SRAMs' typical-only view with a 10% derate, so
 it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 at sign-off; placed within 5% (-42 ps) | partition -36.1 ps (TNS -2.2 ns), top -32.6 ps (TNS -0.48 ns) after placement | `bank_place_trial` (depth 6), `top_place_trial` |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 at sign-off; placed within 5% (-42 ps) | partition -8.8 ps (TNS -8.8 ps), top -32.6 ps (TNS -0.48 ns) after placement | `bank_place_trial` (half-space hold), `top_place_trial` |
 | sustained arrival rate | >= 98 per 100 cycles | 100.00 | testbench `test=workload` |
 | arrival to event without contention | <= 13 cycles | 12 | testbench `test=latency` |
-| partition cells | about 24,000 | 23,324 at `EVICT_DEPTH` 6 | `bank_first_synthesis` |
+| partition cells | about 24,000 | 23,324 at `EVICT_DEPTH` 6 (23,259 after the hold change) | `bank_first_synthesis`, `bank_place_trial` |
 | top's own cells | about 12,000 | 25,116 | `top_first_synthesis` |
 | partition start utilization | 54% | 54.3% at the floorplan, 55% after placement | `bank_place_trial` |
 | channels between partitions | at most 12 um | 11.90 um | `top_place_trial` (floorplan check) |
