@@ -77,7 +77,12 @@ Open:
 * The pipeline model checks its own write-buffer drain rule, not the RTL's
   variant, and neither model covers depths other than 2.
 * The partition's timing view is written from its placed database at the
-  slow corner only.
+  slow corner only, and the top was placed with the view from before the
+  hold change.
+* The partition's first clock-tree run did not finish (`bank_clock_tree_trial`).
+  Its reports showed setup -72 ps at SS and hold -59 ps at FF with 218 ps of
+  skew, mostly because the clock gates are clocked about 200 ps before the
+  registers that drive their enables.
 
 
 ## Test command
@@ -100,7 +105,8 @@ The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off (only SIGNOFF PASS is signed off), and Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7
 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The
-Murphi models need Debian's `rumur`.
+Murphi models need Debian's `rumur`, which `make model` installs when it is
+missing.
 
 ## Layout of the repository
 
