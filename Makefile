@@ -75,7 +75,7 @@ build/$(1)/3_pdn.sum: FORCE build/$(1)/2_floorplan.odb $(COMMON) flow/pdn.tcl fl
 build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sum
 	LEVEL=$(1) $(OPENROAD) flow/pdn.tcl 2>&1 | tee build/$(1)/3_pdn.log
 
-build/$(1)/4_1_global.sum: FORCE build/$(1)/3_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl \
+build/$(1)/4_1_global.sum: FORCE build/$(1)/3_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
 		flow/settings/$(1)/place.tcl constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
 	$$(checksum)
 
@@ -98,38 +98,74 @@ $(1)-place: build/$(1)/4_place.odb
 endef
 
 # Partition views for the top
-BLOCK_VIEWS_sack_cache := build/sack_bank/sack_bank.lef build/sack_bank/sack_bank_SS.lib
+# Each corner's Liberty is written in a session of its own.
+BLOCK_VIEWS_sack_cache := build/sack_bank/sack_bank.lef $(foreach c,SS TT FF,build/sack_bank/sack_bank_$(c).lib)
 
-build/sack_bank/views.sum: FORCE build/sack_bank/4_place.odb $(COMMON) flow/abstract.tcl constraints/sack_bank/func.sdc
+build/sack_bank/views.sum: FORCE build/sack_bank/7_final.odb build/sack_bank/sack_bank.spef $(COMMON) \
+		flow/abstract.tcl constraints/sack_bank/func.sdc
 	$(checksum)
 
 build/sack_bank/sack_bank.lef build/sack_bank/sack_bank_SS.lib &: build/sack_bank/views.sum
-	LEVEL=sack_bank $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/sack_bank/abstract.log
+	LEVEL=sack_bank CORNER=SS $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/sack_bank/abstract_SS.log
+
+build/sack_bank/sack_bank_TT.lib build/sack_bank/sack_bank_FF.lib: build/sack_bank/sack_bank_%.lib: build/sack_bank/views.sum
+	LEVEL=sack_bank CORNER=$* $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/sack_bank/abstract_$*.log
 
 .PHONY: sack_bank-views
 sack_bank-views: $(BLOCK_VIEWS_sack_cache)
 
 $(foreach level,sack_bank sack_cache,$(eval $(call level_rules,$(level))))
 
-# Clock tree and global route of the partition
-build/sack_bank/5_cts.sum: FORCE build/sack_bank/4_place.odb $(COMMON) flow/cts.tcl \
-		flow/settings/sack_bank/place.tcl flow/settings/sack_bank/cts.tcl constraints/sack_bank/func.sdc
-	$(checksum)
+# Clock tree, routing and final stages of one level
+# $(1): level
+define route_rules
+build/$(1)/5_cts.sum: FORCE build/$(1)/4_place.odb $(COMMON) flow/cts.tcl \
+		flow/settings/$(1)/place.tcl flow/settings/$(1)/cts.tcl constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
+	$$(checksum)
 
-build/sack_bank/5_cts.odb: build/sack_bank/5_cts.sum
-	LEVEL=sack_bank $(OPENROAD) flow/cts.tcl 2>&1 | tee build/sack_bank/5_cts.log
+build/$(1)/5_cts.odb: build/$(1)/5_cts.sum
+	LEVEL=$(1) $(OPENROAD) flow/cts.tcl 2>&1 | tee build/$(1)/5_cts.log
 
-build/sack_bank/6_grt.sum: FORCE build/sack_bank/5_cts.odb $(COMMON) flow/global_route.tcl \
-		flow/settings/sack_bank/place.tcl flow/settings/sack_bank/cts.tcl flow/settings/sack_bank/route.tcl \
-		constraints/sack_bank/func.sdc
-	$(checksum)
+build/$(1)/6_grt.sum: FORCE build/$(1)/5_cts.odb $(COMMON) flow/global_route.tcl \
+		flow/settings/$(1)/place.tcl flow/settings/$(1)/cts.tcl flow/settings/$(1)/route.tcl \
+		constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
+	$$(checksum)
 
-build/sack_bank/6_grt.odb: build/sack_bank/6_grt.sum
-	LEVEL=sack_bank $(OPENROAD) flow/global_route.tcl 2>&1 | tee build/sack_bank/6_grt.log
+build/$(1)/6_grt.odb: build/$(1)/6_grt.sum
+	LEVEL=$(1) $(OPENROAD) flow/global_route.tcl 2>&1 | tee build/$(1)/6_grt.log
 
-.PHONY: sack_bank-cts sack_bank-grt
-sack_bank-cts: build/sack_bank/5_cts.odb
-sack_bank-grt: build/sack_bank/6_grt.odb
+build/$(1)/7_route.sum: FORCE build/$(1)/6_grt.odb $(COMMON) flow/detail_route.tcl flow/settings/$(1)/route.tcl
+	$$(checksum)
+
+build/$(1)/7_route.odb: build/$(1)/7_route.sum
+	LEVEL=$(1) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee build/$(1)/7_route.log
+
+build/$(1)/7_final.sum: FORCE build/$(1)/7_route.odb $(COMMON) flow/final.tcl flow/settings/$(1)/route.tcl \
+		constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
+	$$(checksum)
+
+build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/final.v build/$(1)/$(1).spef &: build/$(1)/7_final.sum
+	LEVEL=$(1) $(OPENROAD) flow/final.tcl 2>&1 | tee build/$(1)/7_final.log
+
+build/$(1)/$(1).gds: build/$(1)/7_final.def flow/stream_gds.py $(BLOCK_GDS_$(1))
+	$(PYTHON_EXE) flow/stream_gds.py --tech $(KIT)/KLayout/asap7.lyt --def $$< --top $(1) \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach t,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(t)_1x_220121a.lef) \
+			$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef $(BLOCK_LEFS_$(1)) \
+		--gds $(foreach t,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(t)_220121a.gds) \
+		--block-gds $(BLOCK_GDS_$(1)) --allow-empty 'fakeram_.*' --out $$@ 2>&1 | tee build/$(1)/gds.log
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-grt: build/$(1)/6_grt.odb
+$(1)-route: build/$(1)/7_route.odb
+$(1)-final: build/$(1)/7_final.odb build/$(1)/$(1).gds
+endef
+
+BLOCK_LEFS_sack_cache := build/sack_bank/sack_bank.lef
+BLOCK_GDS_sack_cache := build/sack_bank/sack_bank.gds
+PYTHON_EXE ?= python3
+
+$(foreach level,sack_bank sack_cache,$(eval $(call route_rules,$(level))))
 
 # Floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-top check-floorplan-fails
@@ -165,6 +201,9 @@ ci-early: early-sack_bank early-sack_cache
 
 FORCE:
 
+# Own checks and sign-off targets
+-include $(sort $(wildcard make/*.mk))
+
 # CI: the testbench and its mutants on the top, then the flow and early checks
 CI_CORES ?= 15
 
@@ -173,7 +212,7 @@ ci-bench:
 	signoff run signoff/sack_cache.toml --only lock,design,bench,mutants --out build/signoff/sack_cache.ci -j $(CI_CORES)
 
 ci:
-	bash scripts/ci_steps.sh ci-bench ci-flow ci-early
+	bash scripts/ci_steps.sh ci-bench ci-coverage ci-flow ci-early
 
 # Layout pictures for the documents
 .PHONY: pictures

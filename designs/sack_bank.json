@@ -53,7 +53,18 @@
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=burst",
+      "+test=spray",
+      "+test=fills",
+      "+test=backpressure",
+      "+test=credits",
+      "+test=window",
+      "+test=flush",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset"
     ]
   },
   "spec": "doc/specification.rst",

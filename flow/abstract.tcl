@@ -1,13 +1,22 @@
 source flow/lib/open.tcl
 
-# Views of the placed partition for the top
-# One corner is loaded, so that the view keeps that corner's clock to output.
-read_timing_views
-read_db $out/4_place.odb
+# Views of the routed partition for the top
+# One corner is loaded in each session, so that the view keeps that corner's
+# own clock to output. The SDC is read without driving cells, since
+# write_timing_model would count the clock port's driver into every arc.
+set corner $::env(CORNER)
+suppress_message STA 1212
+foreach file [concat [kit_libs $corner $place_vts] $sram_libs] {
+    read_liberty $file
+}
+read_db $out/7_final.odb
+set ::clock_tree_built 1
 set ::partition_view 1
 read_constraints constraints/$level/func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $out/$top.spef
 
-write_abstract_lef -bloat_occupied_layers $out/$top.lef
-write_timing_model -library_name ${top}_SS -cell_name $top $out/${top}_SS.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
+}
+write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+report_clock_latency -include_internal_latency > $out/reports/view_${corner}_latency.rpt

@@ -8,7 +8,8 @@ source flow/settings/$level/cts.tcl
 define_corners slow fast
 suppress_message STA 1212
 foreach corner {slow fast} kit_corner {SS FF} {
-    foreach file [concat [kit_libs $kit_corner $place_vts] $sram_libs $block_libs] {
+    set blocks [string map [list _SS.lib _$kit_corner.lib] $block_libs]
+    foreach file [concat [kit_libs $kit_corner $place_vts] $sram_libs $blocks] {
         read_liberty -corner $corner $file
     }
 }
@@ -25,7 +26,7 @@ set block [ord::get_db_block]
 # well before the registers. They join the register tree after it is built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] in $sram_masters} {
         set pin [$inst findITerm clk]
         if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
             error "[$inst getName]/clk is not on the clk net"
@@ -40,68 +41,71 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
 
-# Leaf nets of the free-running tree
-# Walk from clk through the tree's buffers only, so that no net behind a
-# clock gate is picked up.
-set leaves {}
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set feeds_register 0
-    foreach pin [$net getITerms] {
-        if {[[$pin getMTerm] getIoType] ne "INPUT"} continue
-        set inst [$pin getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
+# SRAM clock pins back on the tree
+if {[llength $sram_clock_pins]} {
+    # Leaf nets of the free-running tree
+    # Walk from clk through the tree's buffers only, so that no net behind a
+    # clock gate is picked up.
+    set leaves {}
+    set pending [list [$block findNet clk]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set feeds_register 0
+        foreach pin [$net getITerms] {
+            if {[[$pin getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+                set feeds_register 1
+            }
+        }
+        if {$feeds_register} {
+            lappend leaves $net
+        }
+    }
+    if {![llength $leaves]} {
+        error "no leaf net of the clk tree drives a register"
+    }
+
+    # SRAM clock buffers
+    # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+    # that feeds the nearest leaf buffer, so it is clocked like a leaf.
+    set buffer_master [[ord::get_db] findMaster $cts_buffer]
+    set index 0
+    foreach pin $sram_clock_pins {
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        foreach net $leaves {
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [[$driver getInst] getLocation] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best [$driver getInst]
+                    set best_distance $distance
                 }
             }
-        } elseif {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-            set feeds_register 1
         }
+        set parent [[$best findITerm A] getNet]
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "[[$pin getInst] getName]/clk on clkbuf_sram_$index, fed from [$parent getName]"
+        incr index
     }
-    if {$feeds_register} {
-        lappend leaves $net
-    }
-}
-if {![llength $leaves]} {
-    error "no leaf net of the clk tree drives a register"
-}
-
-# SRAM clock buffers
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer, so it is clocked like a leaf.
-set buffer_master [[ord::get_db] findMaster $cts_buffer]
-set index 0
-foreach pin $sram_clock_pins {
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach net $leaves {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [[$driver getInst] getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best [$driver getInst]
-                set best_distance $distance
-            }
-        }
-    }
-    set parent [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "[[$pin getInst] getName]/clk on clkbuf_sram_$index, fed from [$parent getName]"
-    incr index
 }
 
 # Legalize the tree
@@ -113,6 +117,7 @@ set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
 report_clock_skew
 report_clock_latency -include_internal_latency > $out/reports/cts_latency.rpt
+write_db $out/5_1_tree.odb
 
 # Setup and hold repair
 repair_timing -setup -setup_margin $setup_margin -max_passes $cts_repair_passes

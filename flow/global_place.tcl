@@ -10,6 +10,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains
 source flow/scan_stitch.tcl
+source flow/scan_enable_tree.tcl
 check_constrained
 
 # Timing estimate

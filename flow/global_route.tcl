@@ -7,7 +7,8 @@ source flow/settings/$level/route.tcl
 define_corners slow fast
 suppress_message STA 1212
 foreach corner {slow fast} kit_corner {SS FF} {
-    foreach file [concat [kit_libs $kit_corner $place_vts] $sram_libs $block_libs] {
+    set blocks [string map [list _SS.lib _$kit_corner.lib] $block_libs]
+    foreach file [concat [kit_libs $kit_corner $place_vts] $sram_libs $blocks] {
         read_liberty -corner $corner $file
     }
 }

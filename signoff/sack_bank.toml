@@ -3,6 +3,11 @@ design = "designs/sack_bank.json"
 
 [files]
 synth = "build/sack_bank/synth.v"
+odb = "build/sack_bank/7_final.odb"
+gds = "build/sack_bank/sack_bank.gds"
+
+# The drop is fed over the M6 supply pins, where the top lands its M7
+# straps, so no sources are given.
 
 # Modes
 # Each mode's SDC holds scan_en and test_mode by case analysis.
@@ -51,3 +56,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis puts in scan flops with their enable on scan_en, and the chains are stitched by location after global placement"
+
+# Inputs with no function in this revision
+[[allow]]
+what = "unread_input"
+names = ["cfg_nack_k", "test_mode"]
+reason = "NACK_K is stored and wired to every bank but has no effect until the threshold rule is added (Interface, Update rule), and test_mode acts only on the top's reset synchronizers, of which the partition has none"

@@ -1,8 +1,13 @@
-include = "signoff/sack_cache.limits.toml"
+# The drop is fed at the chip's bumps on the M9 straps. Their points come from
+# signoff/sack_cache_bumps.tcl (make signoff-bumps), and must be written again
+# whenever the die or the grid moves.
+include = ["signoff/sack_cache.limits.toml", "signoff/sack_cache.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/sack_cache/synth.v"
+odb = "build/sack_cache/7_final.odb"
+gds = "build/sack_cache/sack_cache.gds"
 
 # Modes
 # Each mode's SDC holds scan_en and test_mode by case analysis.
@@ -30,10 +35,14 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # Partitions and their SRAMs
-# The partition's Liberty joins once views exist at every corner.
+# The levels check reads the partition's own whole run, which make signoff
+# writes to build/signoff/sack_bank.
 [[macro]]
 name = "sack_bank"
 lef = "build/sack_bank/sack_bank.lef"
+gds = "build/sack_bank/sack_bank.gds"
+lib = { SS = "build/sack_bank/sack_bank_SS.lib", TT = "build/sack_bank/sack_bank_TT.lib", FF = "build/sack_bank/sack_bank_FF.lib" }
+report = "build/signoff/sack_bank/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -49,12 +58,6 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in its own domain for assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test_mode passes both resets around their synchronizers, so in shift they are tester inputs timed at the shift clock"
 
 # AHB-Lite request into the core
 [[crossing]]
@@ -84,3 +87,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "synthesis puts in scan flops with their enable on scan_en, and the chains are stitched by location after global placement"
+
+# The partitions' scan inputs join the top's chains at the same step. A
+# partition reads them only while scan_en is 1.
+[[inserted]]
+hold = { "u_bank*/scan_in*" = 0 }
+stage = "layout"
+reason = "each partition's scan_in is rewired onto the top's chains after global placement and is read only in shift"
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["arr_data[54]", "arr_data[55]", "arr_data[56]", "arr_data[57]", "arr_data[58]", "arr_data[59]", "arr_data[60]", "arr_data[61]", "arr_data[62]", "arr_data[63]"]
+reason = "reserved bits 63:54 of the arrival word, which the cache ignores (Interface, Arrival word)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are both transfers, so only bit 1 of htrans is decoded"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+    "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "no register has a writable field above bit 8 (Interface, Registers)"

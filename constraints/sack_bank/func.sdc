@@ -6,7 +6,14 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls held low in functional operation
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The implementation flow reads this file with flow_scan_enable_free set and
+# leaves scan_en free, so that its net is buffered like any other and the
+# shift paths get hold repair in the same session; sign-off holds it here.
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::flow_scan_enable_free]} {
+    # Scan enable low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load
 # The partition's timing view is written from this file with partition_view
@@ -67,6 +74,10 @@ set_input_delay {*}$spine -max $outside [get_ports scan_in[*]]
 set_input_delay {*}$spine -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$spine -max $outside [get_ports scan_out[*]]
 set_output_delay {*}$spine -min 0 [get_ports scan_out[*]]
+
+# Scan enable, timed only where the flow leaves it free
+set_input_delay {*}$spine -max $outside [get_ports scan_en]
+set_input_delay {*}$spine -min 0 [get_ports scan_en]
 
 # Derates
 # The SRAMs have only a typical view, so they are derated by 10% on top.

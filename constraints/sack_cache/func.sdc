@@ -11,7 +11,14 @@ set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Test controls held low in functional operation
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The implementation flow reads this file with flow_scan_enable_free set and
+# leaves scan_en free, so that its net is buffered like any other and the
+# shift paths get hold repair in the same session; sign-off holds it here.
+set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::flow_scan_enable_free]} {
+    # Scan enable low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -67,6 +74,13 @@ set_input_delay {*}$fabric -max 1000 [get_ports scan_in[8]]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in[8]]
 set_output_delay {*}$fabric -max 1000 [get_ports scan_out[8]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[8]]
+
+# Scan enable, timed only where the flow leaves it free
+# It reaches both clock domains, so it is referred to each.
+set_input_delay {*}$core -max 420 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 1000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # Resets
 # rst_n and hresetn are asynchronous and enter through two-flop

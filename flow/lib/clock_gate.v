@@ -6,7 +6,7 @@ module sack_clock_gate (
   output gated_clk
 );
 
-  ICGx1_ASAP7_75t_R _TECHMAP_REPLACE_ (
+  ICGx4_ASAP7_75t_L _TECHMAP_REPLACE_ (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -6,6 +6,10 @@ foreach stage {synth floorplan pdn place} {
     source flow/settings/$level/$stage.tcl
 }
 set out build/$level
+
+# The functional SDC leaves scan_en free in the flow (see its comment), so
+# that the enable net is buffered and shift paths are repaired for hold.
+set ::flow_scan_enable_free 1
 file mkdir $out/reports
 set_thread_count $threads
 

@@ -58,3 +58,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN*}
 # Rows, taps and tracks
 set site asap7sc7p5t
 set tap_distance 25
+
+# Scan enable tree
+# Loads per buffer and buffer cell at each level, from the flops up; the
+# last entry serves every higher level.
+set scan_enable_fanout {20 12}
+set scan_enable_buffers {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -9,3 +9,8 @@ set layer_adjustments {
     M5 0.15
     M6 0.15
 }
+
+# Detailed route
+set bottom_routing_layer M2
+set top_routing_layer M6
+set route_iterations 64

@@ -1,0 +1,43 @@
+# Sign-off of both levels
+
+SIGNOFF_CORES ?= 8
+
+OWN_CHECKS_sack_bank := slvt-share-sack_bank utilization-sack_bank scan-flush-sack_bank xcheck-sack_bank
+OWN_CHECKS_sack_cache := slvt-share-sack_cache utilization-sack_cache channels port-skew flat-timing \
+	scan-flush-sack_cache xcheck-sack_cache
+
+.PHONY: signoff signoff-bank signoff-top signoff-run-sack_bank signoff-run-sack_cache signoff-bumps ci-coverage
+
+# Every step runs even after one fails, and the target fails at the end.
+# SIGNOFF OPEN exits 0, so the verdicts are printed beside the step count.
+signoff:
+	rm -f build/signoff/sack_bank.log build/signoff/sack_cache.log
+	status=0; bash scripts/ci_steps.sh sack_bank-final sack_bank-views sack_cache-final \
+		signoff-run-sack_bank signoff-run-sack_cache $(OWN_CHECKS_sack_bank) $(OWN_CHECKS_sack_cache) || status=$$?; \
+	tail -qn 1 build/signoff/sack_bank.log build/signoff/sack_cache.log || status=1; \
+	exit $$status
+
+signoff-bank:
+	rm -f build/signoff/sack_bank.log
+	status=0; bash scripts/ci_steps.sh sack_bank-final sack_bank-views signoff-run-sack_bank $(OWN_CHECKS_sack_bank) || status=$$?; \
+	tail -qn 1 build/signoff/sack_bank.log || status=1; \
+	exit $$status
+
+# The top's levels check needs a whole run of the partition on the same GDS.
+signoff-top:
+	rm -f build/signoff/sack_cache.log
+	status=0; bash scripts/ci_steps.sh sack_cache-final signoff-run-sack_cache $(OWN_CHECKS_sack_cache) || status=$$?; \
+	tail -qn 1 build/signoff/sack_cache.log || status=1; \
+	exit $$status
+
+signoff-run-sack_bank signoff-run-sack_cache: signoff-run-%:
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_CORES) | tee build/signoff/$*.log
+
+# Bump points, written again after the top's die or grid has moved
+signoff-bumps: build/sack_cache/3_pdn.odb
+	DATABASE=$< OUTPUT=signoff/sack_cache.bumps.toml $(OPENROAD) signoff/sack_cache_bumps.tcl
+
+# Coverage of the top's bench, for CI
+ci-coverage:
+	signoff run signoff/sack_cache.toml --only coverage --out build/signoff/sack_cache.coverage -j $(CI_CORES)
