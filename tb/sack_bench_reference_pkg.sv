@@ -107,6 +107,10 @@ package sack_bench_reference_pkg;
     return difference < HALF_RANGE;
   endfunction
 
+  function automatic bit serial_after(logic [23:0] later, logic [23:0] earlier);
+    return later != earlier && serial_not_before(later, earlier);
+  endfunction
+
   function automatic int popcount(logic [127:0] bits);
     int total;
     total = 0;

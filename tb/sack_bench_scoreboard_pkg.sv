@@ -15,6 +15,7 @@ package sack_bench_scoreboard_pkg;
     line_state_t prior;
     bit          has_event;
     logic [95:0] event_word;
+    int          lending;
   } prediction_t;
 
   function automatic string describe_event(logic [95:0] word);
@@ -36,8 +37,10 @@ package sack_bench_scoreboard_pkg;
     bit           occupant_valid;
     logic [23:0]  occupant;
     line_state_t  occupant_state;
+    int           occupant_lending;
     logic [23:0]  fill_conn;
     line_state_t  fill_state;
+    int           fill_lending;
     longint       cycle;
     arrival_t     occupant_arrivals[$];
     arrival_t     fill_arrivals[$];
@@ -65,6 +68,9 @@ package sack_bench_scoreboard_pkg;
 
     int           dropped[$];
     int           zones_opened;
+
+    // Fills taken so far for each connection; a lending is numbered by its fill
+    int           lendings[int];
 
     function new();
       errors = 0;
@@ -96,6 +102,13 @@ package sack_bench_scoreboard_pkg;
       return zones[key] != null;
     endfunction
 
+    function int lending_of(logic [23:0] conn);
+      if (lendings.exists(int'(conn))) begin
+        return lendings[int'(conn)];
+      end
+      return 0;
+    endfunction
+
     // Arrivals
     function void predict(int key, arrival_t arrival);
       prediction_t prediction;
@@ -104,6 +117,7 @@ package sack_bench_scoreboard_pkg;
       conn = arrival_conn(arrival.word);
       prediction.arrival = arrival;
       prediction.prior = resident_state[key];
+      prediction.lending = lending_of(conn);
       if (resident_valid[key] && resident_conn[key] == conn) begin
         result = apply_arrival(resident_state[key], arrival_psn(arrival.word), nack_k, threshold_rule);
         resident_state[key] = result.state;
@@ -148,8 +162,13 @@ package sack_bench_scoreboard_pkg;
       zone.occupant_valid = resident_valid[key];
       zone.occupant = resident_conn[key];
       zone.occupant_state = resident_state[key];
+      zone.occupant_lending = lending_of(zone.occupant);
       zone.fill_conn = fill_word[191:168];
       zone.fill_state = fill_word[167:0];
+      if (!flush) begin
+        lendings[int'(zone.fill_conn)] = lending_of(zone.fill_conn) + 1;
+      end
+      zone.fill_lending = lending_of(zone.fill_conn);
       zone.cycle = cycle;
       zone.eviction_seen = 1'b0;
       zone.occupant_bound = -1;
@@ -203,6 +222,19 @@ package sack_bench_scoreboard_pkg;
       return 1'b0;
     endfunction
 
+    // A directed test that kept a fill to an invalid line well clear of the arrivals to it settles
+    // its place at once: the first `fill_before` arrivals of the filled connection came ahead
+    function void place_fill(logic [23:0] conn, int fill_before);
+      int key;
+      key = line_key(conn);
+      if (zones[key] == null || zones[key].flush || zones[key].occupant_valid || zones[key].fill_conn != conn
+          || zones[key].fill_arrivals.size() < fill_before) begin
+        fail($sformatf("bench: no open fill of conn 0x%06h to an invalid line with %0d arrivals ahead", conn, fill_before));
+        return;
+      end
+      close_zone(key, 0, fill_before);
+    endfunction
+
     function void flush_started(longint cycle);
       for (int key = 0; key < 4096; key++) begin
         if (zones[key] != null) begin
@@ -213,12 +245,14 @@ package sack_bench_scoreboard_pkg;
       end
     endfunction
 
-    // Outputs
-    function void event_seen(logic [95:0] word);
+    // Outputs. An event returns the lending of the arrival that caused it, or -1 when it fits no
+    // arrival.
+    function int event_seen(logic [95:0] word);
       int          conn;
       int          key;
       sack_zone    zone;
       prediction_t prediction;
+      int          lending;
       conn = int'(event_conn(word));
       key = line_key(event_conn(word));
 
@@ -232,23 +266,27 @@ package sack_bench_scoreboard_pkg;
             fail($sformatf("event mismatch for arrival %0d (accepted in cycle %0d)\n  expected %s\n  seen     %s",
                            prediction.arrival.index, prediction.arrival.cycle,
                            describe_event(prediction.event_word), describe_event(word)));
+            return -1;
           end
-          return;
+          return prediction.lending;
         end
       end
 
       zone = zones[key];
       if (zone != null && zone.occupant_valid && event_conn(word) == zone.occupant) begin
         zone.occupant_seen.push_back(word);
+        lending = zone.occupant_lending;
         evaluate(key, 1'b0);
-        return;
+        return lending;
       end
       if (zone != null && !zone.flush && event_conn(word) == zone.fill_conn) begin
         zone.fill_seen.push_back(word);
+        lending = zone.fill_lending;
         evaluate(key, 1'b0);
-        return;
+        return lending;
       end
       fail($sformatf("event with no arrival to account for it: %s", describe_event(word)));
+      return -1;
     endfunction
 
     function void eviction_seen(logic [191:0] word);
@@ -305,6 +343,7 @@ package sack_bench_scoreboard_pkg;
       events.delete();
       predictions.delete();
       state = zone.occupant_state;
+      prediction.lending = zone.occupant_lending;
       foreach (zone.occupant_arrivals[i]) begin
         prediction.arrival = zone.occupant_arrivals[i];
         prediction.prior = state;
@@ -336,6 +375,7 @@ package sack_bench_scoreboard_pkg;
       events.delete();
       predictions.delete();
       state = zone.fill_state;
+      prediction.lending = zone.fill_lending;
       foreach (zone.fill_arrivals[i]) begin
         prediction.arrival = zone.fill_arrivals[i];
         prediction.prior = state;

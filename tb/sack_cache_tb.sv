@@ -141,7 +141,7 @@ module sack_cache_tb;
   typedef enum {OWNED, FILLING, LENT} owner_t;
   owner_t       owner[int];
   line_state_t  stored[int];
-  logic [23:0]  acked_base[int];
+  int           lent_as[int];
   logic [23:0]  highest_ack[int];
   logic [191:0] fill_queue[$];
   bit           fill_taken = 1'b0;
@@ -151,9 +151,11 @@ module sack_cache_tb;
   int           resend_drops = 0;
   int           resend_high_water = 0;
   int           taken_back = 0;
+  int           late_acks = 0;
 
-  // Ready control
+  // Ready control; evt_allow, when not negative, is the number of events still to be taken
   bit           evt_hold = 1'b0;
+  int           evt_allow = -1;
   bit           evict_hold = 1'b0;
   int           evt_stall_pct = 0;
   int           evict_stall_pct = 0;
@@ -235,7 +237,7 @@ module sack_cache_tb;
     end
 
     // Readies
-    evt_ready = !evt_hold && ($urandom_range(99) >= evt_stall_pct);
+    evt_ready = !evt_hold && evt_allow != 0 && ($urandom_range(99) >= evt_stall_pct);
     evict_ready = !evict_hold && ($urandom_range(99) >= evict_stall_pct);
   end
 
@@ -360,7 +362,8 @@ module sack_cache_tb;
       end else begin
         epoch_fills++;
         owner[int'(word[191:168])] = LENT;
-        acked_base[int'(word[191:168])] = word[167:144];
+        lent_as[int'(word[191:168])] = board.lending_of(word[191:168]);
+        highest_ack[int'(word[191:168])] = word[167:144];
       end
     end
 
@@ -370,6 +373,9 @@ module sack_cache_tb;
       last_event_cycle = cycle;
       last_event_word = evt_data;
       events_taken++;
+      if (evt_allow > 0) begin
+        evt_allow--;
+      end
       if (port_log_on) begin
         event_log.push_back(evt_data);
         event_log_cycle.push_back(cycle);
@@ -440,15 +446,45 @@ module sack_cache_tb;
     fill_queue.push_back(line_word(conn, stored[int'(conn)]));
   endfunction
 
-  // A directed test sets a connection's state outright
+  // A directed test sets a connection's state outright, and the sender takes its base as acknowledged
   function automatic void set_stored(logic [23:0] conn, line_state_t state);
     stored[int'(conn)] = state;
-    highest_ack.delete(int'(conn));
+    acknowledged[int'(conn)] = state.base;
+  endfunction
+
+  // The manager keeps the highest ACK base of each lending, from the fill's base. An eviction can
+  // overtake its connection's events, so an ACK of an earlier lending may still come after the
+  // next fill. It cannot lie beyond what the manager holds, and an ACK of the current lending
+  // must move the base on.
+  function automatic void take_ack(int conn, int lending, logic [23:0] base);
+    logic [23:0] held;
+    if (owner_of(conn) != LENT) begin
+      held = stored_of(conn).base;
+    end else if (lending == lent_as[conn]) begin
+      if (!serial_after(base, highest_ack[conn])) begin
+        fail($sformatf("ACK base of conn 0x%06h moved back from 0x%06h to 0x%06h within lending %0d",
+                       conn, highest_ack[conn], base, lending));
+      end else begin
+        highest_ack[conn] = base;
+      end
+      return;
+    end else if (lending > lent_as[conn]) begin
+      fail($sformatf("bench: ACK of conn 0x%06h from lending %0d, after the current one", conn, lending));
+      return;
+    end else begin
+      held = highest_ack[conn];
+      late_acks++;
+    end
+    if (serial_after(base, held)) begin
+      fail($sformatf("ACK base 0x%06h of conn 0x%06h from the earlier lending %0d lies beyond 0x%06h, which the manager holds",
+                     base, conn, lending, held));
+    end
   endfunction
 
   function automatic void take_event(logic [95:0] word);
     kind_t       kind;
     int          conn;
+    int          lending;
     update_t     result;
     logic [63:0] arrival;
     kind = event_kind(word);
@@ -467,21 +503,16 @@ module sack_cache_tb;
       return;
     end
 
-    board.event_seen(word);
+    lending = board.event_seen(word);
     kind_count[kind]++;
     sender_feedback(word);
 
-    // Acknowledgments never move back
-    if (kind == KIND_ACK || kind == KIND_ACK_NACK) begin
-      if (highest_ack.exists(conn) && (event_base(word) == highest_ack[conn]
-          || !serial_not_before(event_base(word), highest_ack[conn]))) begin
-        fail($sformatf("ACK base of conn 0x%06h moved back from 0x%06h to 0x%06h",
-                       conn, highest_ack[conn], event_base(word)));
-      end
-      highest_ack[conn] = event_base(word);
-      if (owner_of(conn) == LENT) begin
-        acked_base[conn] = event_base(word);
-      end
+    // Every base that an event carries goes to the sender
+    if (kind != KIND_MISS) begin
+      sender_acknowledge(conn, event_base(word));
+    end
+    if ((kind == KIND_ACK || kind == KIND_ACK_NACK) && lending >= 0) begin
+      take_ack(conn, lending, event_base(word));
     end
 
     // A miss goes to the stored copy, or back to the sender while the connection is lent
@@ -501,6 +532,7 @@ module sack_cache_tb;
       end else begin
         result = apply_arrival(stored_of(conn), arrival_psn(arrival), board.nack_k, board.threshold_rule);
         stored[conn] = result.state;
+        sender_acknowledge(conn, result.state.base);
         if (fill_on_miss && $urandom_range(99) < fill_on_miss_pct && fill_allowed(24'(conn))) begin
           queue_fill(24'(conn));
         end
@@ -519,7 +551,8 @@ module sack_cache_tb;
     evicted_cycle[conn] = cycle;
   endfunction
 
-  // Every lent connection restarts from its last acknowledged base with an empty window
+  // Every lent connection restarts from its highest ACK base with an empty window, and no
+  // connection may then stand below what the sender has had acknowledged
   function automatic void take_reset_event();
     awaiting_reset_event = 1'b0;
     reset_event_cycle = cycle;
@@ -530,9 +563,15 @@ module sack_cache_tb;
     board.forget_all();
     foreach (owner[conn]) begin
       if (owner[conn] == LENT) begin
-        stored[conn] = empty_state(acked_base[conn]);
+        stored[conn] = empty_state(highest_ack[conn]);
         owner[conn] = OWNED;
         taken_back++;
+      end
+    end
+    foreach (acknowledged[conn]) begin
+      if (serial_after(acknowledged[conn], stored_of(conn).base)) begin
+        fail($sformatf("conn 0x%06h restarts at 0x%06h after the RESET event, below 0x%06h acknowledged to the sender",
+                       conn, stored_of(conn).base, acknowledged[conn]));
       end
     end
     sender_restart();
@@ -737,12 +776,13 @@ module sack_cache_tb;
 
   task automatic finish_run();
     settle();
+    complete_connections();
     flush_all();
     settle();
     check_counters();
     $display("FIGURE cycles %0d", cycle);
-    $display("arrivals %0d, events %0d, evictions %0d, fill zones %0d, resend drops %0d",
-             accepted_total, events_taken, evictions_taken, board.zones_opened, resend_drops);
+    $display("arrivals %0d, events %0d, evictions %0d, fill zones %0d, resend drops %0d, ACKs after the next fill %0d",
+             accepted_total, events_taken, evictions_taken, board.zones_opened, resend_drops, late_acks);
     if (board.errors > 0) begin
       end_with_failure($sformatf("%0d errors", board.errors));
     end else begin

@@ -12,6 +12,7 @@
   int          burst_left = 0;
   logic [23:0] burst_conn;
   logic [23:0] next_psn[int];
+  logic [23:0] acknowledged[int];
   logic [23:0] spray_block[int][$];
   logic [23:0] retransmit[int][$];
   int          sent_since_loss[int];
@@ -27,20 +28,36 @@
     return {10'($urandom), 3'($urandom), psn[2:0], conn, psn};
   endfunction
 
-  function automatic logic [23:0] take_next(int conn);
-    logic [23:0] psn;
+  // The sender starts a connection at the manager's base
+  function automatic void sender_open(int conn);
     if (!next_psn.exists(conn)) begin
       next_psn[conn] = stored_of(conn).base;
     end
+    if (!acknowledged.exists(conn)) begin
+      acknowledged[conn] = stored_of(conn).base;
+    end
+  endfunction
+
+  // Cumulative acknowledgment, which never moves back. Verilator may evaluate both sides of ||,
+  // and reading a missing key adds it, so the key is tested on its own first.
+  function automatic void sender_acknowledge(int conn, logic [23:0] base);
+    if (!acknowledged.exists(conn)) begin
+      acknowledged[conn] = base;
+    end else if (serial_after(base, acknowledged[conn])) begin
+      acknowledged[conn] = base;
+    end
+  endfunction
+
+  function automatic logic [23:0] take_next(int conn);
+    logic [23:0] psn;
+    sender_open(conn);
     psn = next_psn[conn];
     next_psn[conn] = psn + 24'd1;
     return psn;
   endfunction
 
   function automatic logic [23:0] peek_next(int conn);
-    if (!next_psn.exists(conn)) begin
-      next_psn[conn] = stored_of(conn).base;
-    end
+    sender_open(conn);
     return next_psn[conn];
   endfunction
 
@@ -273,4 +290,50 @@
       end
     end
     when = last_event_cycle;
+  endtask
+
+  // In the end every packet sent is acknowledged. Like a remote sender on its timer, we send again
+  // whatever lies between the acknowledged base and the next new packet, for a few rounds.
+  task automatic complete_connections(int rounds = 4);
+    int          waiting;
+    int          first;
+    int          resent;
+    logic [23:0] gap;
+    for (int round = 0; round <= rounds; round++) begin
+      waiting = 0;
+      first = -1;
+      resent = 0;
+      foreach (next_psn[conn]) begin
+        if (!serial_after(next_psn[conn], acknowledged[conn])) begin
+          continue;
+        end
+        waiting++;
+        if (first < 0) first = conn;
+        gap = next_psn[conn] - acknowledged[conn];
+        if (round == rounds) begin
+          continue;
+        end
+        if (gap > 24'd1024) begin
+          fail($sformatf("bench: conn 0x%06h has %0d packets unacknowledged", conn, gap));
+          acknowledged[conn] = next_psn[conn];
+          continue;
+        end
+        for (logic [23:0] psn = acknowledged[conn]; psn != next_psn[conn]; psn++) begin
+          script.push_back(arrival_step(arrival_word(24'(conn), psn)));
+          resent++;
+        end
+      end
+      if (waiting == 0) begin
+        $display("completion: every connection acknowledged after %0d rounds", round);
+        return;
+      end
+      if (round == rounds) begin
+        break;
+      end
+      $display("completion: round %0d sends %0d packets again for %0d connections", round, resent, waiting);
+      wait_script();
+      settle();
+    end
+    fail($sformatf("%0d connections still unacknowledged after %0d rounds of retransmission, first conn 0x%06h at 0x%06h of 0x%06h",
+                   waiting, rounds, first, acknowledged[first], next_psn[first]));
   endtask

@@ -117,6 +117,62 @@
     settle();
   endtask
 
+  // Paced duplicates in one bank, and the event latency of each against the first
+  task automatic paced_latencies(logic [23:0] picks[$], output int latencies[$]);
+    wait_credits();
+    start_log();
+    foreach (picks[i]) begin
+      script.push_back(arrival_step(arrival_word(picks[i], peek_next(int'(picks[i])) - 24'd1 - 24'(i))));
+    end
+    wait_script();
+    quiesce(32);
+    port_log_on = 1'b0;
+    log_latencies(latencies);
+  endtask
+
+  // The write buffer of one pair at its limit. It holds three entries at EVICT_DEPTH 6, so six
+  // back-to-back hits to new lines of one pair leave it full in the seventh cycle, just as the B3
+  // register brings the fourth line's new entry. A seventh hit to the fourth line finds its state
+  // in B3 alone, reads nothing and goes on. One to the first line has the oldest entry's line and
+  // must wait while that entry drains, then two more cycles while it needs a read and B3 still
+  // brings new entries.
+  task automatic check_full_buffer(int bank);
+    localparam int BUFFER_ENTRIES = 3;
+    logic [23:0] lines[$];
+    logic [23:0] picks[$];
+    int          latencies[$];
+    int          repeated;
+    int          wanted;
+    string       case_name;
+
+    for (int pair = 0; pair < 2; pair++) begin
+      lines.delete();
+      for (int i = 0; i < BUFFER_ENTRIES + 3; i++) begin
+        lines.push_back(make_conn(bank, 32 * i + 4 + 8 * pair, 97));
+      end
+      preload(lines);
+      settle();
+      for (int variant = 0; variant < 2; variant++) begin
+        repeated = variant == 0 ? BUFFER_ENTRIES : 0;
+        case_name = variant == 0 ? "line in B3" : "line of the oldest entry";
+        picks = lines;
+        picks.push_back(lines[repeated]);
+        paced_latencies(picks, latencies);
+        if (latencies.size() != picks.size()) begin
+          fail($sformatf("bank %0d pair %0d: %0d events for %0d duplicates", bank, pair, latencies.size(), picks.size()));
+          continue;
+        end
+        foreach (latencies[i]) begin
+          wanted = latencies[0] + (i == picks.size() - 1 && variant == 1 ? 3 : 0);
+          if (latencies[i] != wanted) begin
+            fail($sformatf("bank %0d pair %0d, full write buffer, %s: arrival %0d took %0d cycles, expected %0d",
+                           bank, pair, case_name, i, latencies[i], wanted));
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic test_burst();
     logic [23:0] first;
     logic [23:0] second;
@@ -208,5 +264,6 @@
     for (int bank = 0; bank < 8; bank++) begin
       check_bank_rates(bank);
       check_twin_lines(bank);
+      check_full_buffer(bank);
     end
   endtask

@@ -116,4 +116,152 @@
     fill_on_miss = 1'b1;
     generator_on = 1'b1;
     wait_cycles(1500);
+
+    // Two orders that the message model found, each ending in a core reset
+    generator_on = 1'b0;
+    fill_on_miss = 1'b0;
+    settle();
+    flush_all();
+    settle();
+    late_ack_after_refill();
+    ack_lost_after_eviction();
+  endtask
+
+  task automatic wait_owned(logic [23:0] conn, int limit = 500);
+    longint start;
+    start = cycle;
+    while (owner_of(int'(conn)) != OWNED) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("conn 0x%06h was not evicted", conn));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_events(int count, int limit = 500);
+    longint start;
+    start = cycle;
+    while (events_taken < count) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d events taken, %0d expected", events_taken, count));
+        return;
+      end
+    end
+  endtask
+
+  // An ACK of one lending taken after the next fill, as the message model found it. The eviction
+  // overtakes the held events, the manager applies the older MISS to its copy and fills again one
+  // packet further on, and the ACK then comes. A core reset must restart the connection from the
+  // refill's base and not from the late ACK's.
+  task automatic late_ack_after_refill();
+    logic [23:0] conn;
+    logic [23:0] rival;
+    int          late_before;
+    int          events_before;
+
+    conn = make_conn(2, 9'h1A6, 64);
+    rival = rival_of(conn);
+    set_stored(conn, empty_state(24'd100));
+    set_stored(rival, empty_state(24'd500));
+    evt_hold = 1'b1;
+
+    // 101 misses, the fill follows well after it, and 100 hits behind both
+    script.push_back(arrival_step(arrival_word(conn, 24'd101)));
+    wait_script();
+    wait_cycles(40);
+    script.push_back(fill_step(conn));
+    wait_script();
+    wait_fills();
+    board.place_fill(conn, 1);
+    wait_cycles(10);
+    script.push_back(arrival_step(arrival_word(conn, 24'd100)));
+    wait_script();
+    wait_cycles(40);
+
+    // The rival's fill evicts the connection at 101 while MISS and ACK wait
+    script.push_back(fill_step(rival));
+    wait_script();
+    wait_owned(conn);
+
+    // The MISS alone, applied to the copy, and the refill at 102
+    events_before = events_taken;
+    evt_allow = 1;
+    evt_hold = 1'b0;
+    wait_events(events_before + 1);
+    if (event_kind(last_event_word) != KIND_MISS || stored_of(int'(conn)).base != 24'd102) begin
+      fail($sformatf("late ACK case: first event %s, copy at 0x%06h", describe_event(last_event_word),
+                     stored_of(int'(conn)).base));
+    end
+    script.push_back(fill_step(conn));
+    wait_script();
+    wait_fills();
+    wait_owned(rival);
+
+    // The ACK of the first lending now comes after the second fill
+    late_before = late_acks;
+    evt_allow = 1;
+    wait_events(events_before + 2);
+    $display("core_reset: %s taken after the refill at 0x%06h", describe_event(last_event_word), highest_ack[int'(conn)]);
+    if (late_acks != late_before + 1 || highest_ack[int'(conn)] != 24'd102) begin
+      fail($sformatf("late ACK case: %0d late ACKs, highest ACK base 0x%06h, expected one and 0x000066",
+                     late_acks - late_before, highest_ack[int'(conn)]));
+    end
+    evt_allow = -1;
+
+    assert_core_reset(4);
+    wait_reset_event();
+    if (stored_of(int'(conn)).base != 24'd102) begin
+      fail($sformatf("late ACK case: restarted at 0x%06h, expected 0x000066", stored_of(int'(conn)).base));
+    end
+  endtask
+
+  // The last ACK of a connection lost in a core reset after its eviction. The sender sends that
+  // packet again, and the manager's acknowledgment of its own copy is then the only one.
+  task automatic ack_lost_after_eviction();
+    logic [23:0] conn;
+    logic [23:0] rival;
+    logic [23:0] conns[$];
+    int          events_before;
+
+    conn = make_conn(5, 9'h1B3, 66);
+    rival = rival_of(conn);
+    set_stored(conn, empty_state(24'd100));
+    set_stored(rival, empty_state(24'd700));
+    conns = {conn};
+    preload(conns);
+    settle();
+    wait_credits();
+
+    // ACK 101 and 102 reach the sender, and ACK 103 waits
+    events_before = events_taken;
+    evt_allow = 2;
+    send_in_order(conn, 3);
+    wait_script();
+    wait_events(events_before + 2);
+    wait_cycles(30);
+    if (acknowledged[int'(conn)] != 24'd102 || !evt_valid) begin
+      fail($sformatf("lost ACK case: sender acknowledged at 0x%06h, evt_valid %0d", acknowledged[int'(conn)], evt_valid));
+    end
+    script.push_back(fill_step(rival));
+    wait_script();
+    wait_owned(conn);
+
+    evt_hold = 1'b1;
+    evt_allow = -1;
+    assert_core_reset(4);
+    wait_cycles(10);
+    evt_hold = 1'b0;
+    wait_reset_event();
+
+    // 102 again misses, and the copy holds 103
+    script.push_back(arrival_step(arrival_word(conn, 24'd102)));
+    wait_script();
+    settle();
+    $display("core_reset: lost ACK case, sender acknowledged at 0x%06h", acknowledged[int'(conn)]);
+    if (acknowledged[int'(conn)] != 24'd103) begin
+      fail($sformatf("lost ACK case: sender acknowledged at 0x%06h after the retransmission, expected 0x000067",
+                     acknowledged[int'(conn)]));
+    end
   endtask

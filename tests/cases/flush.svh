@@ -1,5 +1,54 @@
 // Flush while arrivals and fills keep coming
 
+  // One bank takes an arrival in every other cycle of the flush, so it steps at half the rate of
+  // the rest, and an arrival to its line 511 meets the pipeline early on. FLUSH_BUSY must wait for
+  // that bank, so every connection resident at the start is evicted in time.
+  task automatic flush_slow_bank(int bank);
+    logic [23:0] residents[$];
+    logic [23:0] resident_before[$];
+    logic [23:0] strangers[$];
+    logic [23:0] pick;
+    logic [31:0] value;
+    longint      flush_cycle;
+    longint      start;
+
+    for (int i = 0; i < 16; i++) begin
+      residents.push_back(make_conn(bank, 300 + 13 * i, 46));
+      strangers.push_back(make_conn(bank, 100 + 11 * i, 47));
+    end
+    preload(residents);
+    settle();
+    wait_credits();
+    for (int key = 0; key < 4096; key++) begin
+      flush_blocked[key] = 1'b1;
+    end
+    resident_conns(resident_before);
+    flush_cycle = cycle;
+    board.flush_started(cycle);
+    reg_write(REG_FLUSH, 32'h1);
+
+    // Strangers hold no line, so every arrival misses and costs the bank a slot
+    script.push_back(arrival_step(arrival_word(make_conn(bank, 511, 48), 24'd1)));
+    for (int i = 0; i < 1400; i++) begin
+      pick = strangers[i % strangers.size()];
+      script.push_back(arrival_step(arrival_word(pick, take_next(int'(pick)))));
+    end
+    start = cycle;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (value[1] && cycle - start < 5000);
+    $display("flush: bank %0d slowed, FLUSH_BUSY fell %0d cycles after FLUSH was written", bank, cycle - flush_cycle);
+    if (value[1]) begin
+      fail($sformatf("STATUS.FLUSH_BUSY still high 5000 cycles into a flush with bank %0d slowed", bank));
+    end
+    check_flush_evicted(resident_before, flush_cycle, $sformatf("flush with bank %0d slowed", bank));
+    wait_script();
+    for (int key = 0; key < 4096; key++) begin
+      flush_blocked[key] = 1'b0;
+    end
+    settle();
+  endtask
+
   task automatic test_flush();
     logic [23:0] conns[$];
     logic [23:0] lone[$];
@@ -144,5 +193,11 @@
         flush_blocked[key] = 1'b0;
       end
       settle();
+    end
+
+    // Each bank in turn the slowest, with an early arrival to its last line
+    fill_on_miss = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      flush_slow_bank(bank);
     end
   endtask
