@@ -319,10 +319,13 @@ Where the findings stand in the design
    * - highest ``ACK`` base
      - a rule of the context manager, now in the interface document and the
        integration notes
-     - ``test=core_reset`` checks that ``ACK`` bases never move back
+     - ``test=core_reset`` produces an older lending's ``ACK`` after a newer
+       fill, and checks that every restart starts from the highest base
    * - every base acknowledged
      - a rule of the ACK generator and the manager, in the integration notes
-     - none in the testbench, whose sender model reads only ``ACK`` bases
+     - every run: the sender takes each base-carrying event, and every
+       connection must complete by the end; ``test=core_reset`` loses the
+       last ``ACK`` in a core reset after the eviction
    * - hold just past half the sequence space
      - fixed in the lookup stage (hold for offsets 128 to 2\ :sup:`23` + 127)
      - ``test=window``, half-space case; it fails on the old rule
@@ -335,7 +338,8 @@ Where the findings stand in the design
        the B3 register adds an entry, B0 starts no operation on the oldest
        entry's line, so that entry drains. The model checks its own rule, not
        the RTL's
-     - none yet; B0's choice of operation cannot be forced from the ports
+     - ``test=burst`` fills the buffer in every pair and checks the RTL's
+       three-cycle hold; the model still checks its own rule
 
 Decisions
 ---------
