@@ -215,9 +215,10 @@ ci:
 	bash scripts/ci_steps.sh ci-bench ci-coverage ci-flow ci-early
 
 # Layout pictures for the documents
+# The partition from its final database, the top from its latest placement
 .PHONY: pictures
-pictures: build/sack_bank/4_place.odb build/sack_cache/4_place.odb
-	for level in sack_bank sack_cache; do \
-		LEVEL=$$level STAGE=4_place IMAGE=doc/images/$${level}_place.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
-			$(OPENROAD) scripts/layout_picture.tcl > build/$$level/picture.log 2>&1; \
-	done
+pictures: build/sack_bank/7_final.odb build/sack_cache/4_place.odb
+	LEVEL=sack_bank STAGE=7_final IMAGE=doc/images/sack_bank_route.png WIDTH=700 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_picture.tcl > build/sack_bank/picture.log 2>&1
+	LEVEL=sack_cache STAGE=4_place IMAGE=doc/images/sack_cache_place.png WIDTH=900 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) scripts/layout_picture.tcl > build/sack_cache/picture.log 2>&1

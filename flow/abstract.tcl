@@ -1,12 +1,13 @@
 source flow/lib/open.tcl
 
-# Views of the routed partition for the top
+# Views of a routed level for the level above
 # One corner is loaded in each session, so that the view keeps that corner's
 # own clock to output. The SDC is read without driving cells, since
 # write_timing_model would count the clock port's driver into every arc.
 set corner $::env(CORNER)
 suppress_message STA 1212
-foreach file [concat [kit_libs $corner $place_vts] $sram_libs] {
+set blocks [string map [list _SS.lib _$corner.lib] $block_libs]
+foreach file [concat [kit_libs $corner $place_vts] $sram_libs $blocks] {
     read_liberty $file
 }
 read_db $out/7_final.odb

@@ -115,6 +115,11 @@ estimate_parasitics -placement
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints constraints/$level/func.sdc
+if {[info exists balanced_blocks] && [llength $balanced_blocks]} {
+    source flow/balance_blocks.tcl
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_clock_skew
 report_clock_latency -include_internal_latency > $out/reports/cts_latency.rpt
 write_db $out/5_1_tree.odb

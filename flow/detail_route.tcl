@@ -2,6 +2,9 @@ source flow/lib/open.tcl
 source flow/settings/$level/route.tcl
 
 read_db $out/6_grt.odb
+if {[info exists route_threads]} {
+    set_thread_count $route_threads
+}
 
 # Detailed route
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer

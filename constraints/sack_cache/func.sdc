@@ -21,7 +21,12 @@ if {![info exists ::flow_scan_enable_free]} {
 }
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing view is written with partition_view set, and then
+# without driving cells, because write_timing_model would count the clock
+# port's driver into every arc of the view.
+if {![info exists ::partition_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at the port registers
@@ -75,12 +80,13 @@ set_input_delay {*}$fabric -min 0 [get_ports scan_in[8]]
 set_output_delay {*}$fabric -max 1000 [get_ports scan_out[8]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[8]]
 
-# Scan enable, timed only where the flow leaves it free
-# It reaches both clock domains, so it is referred to each.
-set_input_delay {*}$core -max 420 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$fabric -max 1000 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# Scan enable in the flow
+# It gets the whole core cycle, because the tester sets it several shift
+# cycles ahead of capture and its tree spans the die and every partition.
+if {[info exists ::flow_scan_enable_free]} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 
 # Resets
 # rst_n and hresetn are asynchronous and enter through two-flop

@@ -2,14 +2,15 @@
 
 # Outline
 # Two rows of four partitions face each other across the spine. The spine's
-# height comes from its busiest cut, about 630 horizontal wires (the arrival
-# and fill buses, one event and one eviction stream, control and scan). M4
-# and M6 give 36 tracks per um, and at 60% use of them the cut needs 29 um,
-# so the spine is 30 um high. The north strip holds the fill and eviction port
-# registers and the south strip the AHB-Lite and scan ports.
+# height comes from its busiest cut. The first global route of a 30 um spine
+# overflowed east of the centre, where about 1,360 routes crossed a cut with
+# room for about 1,110 (37 per um on M2, M4 and M6 after the global router's
+# adjustments), because three eviction streams and the spine's own wiring meet
+# there. 42 um leaves 14% over that count. The north strip holds the fill and
+# eviction port registers and the south strip the AHB-Lite and scan ports.
 set core_margin 1.08
 set channel 12.0
-set spine 30.0
+set spine 42.0
 set north_strip 8.0
 set south_strip 8.0
 set side_strip 2.16

@@ -14,3 +14,6 @@ set layer_adjustments {
 set bottom_routing_layer M2
 set top_routing_layer M7
 set route_iterations 64
+
+# The top routes alone, on twelve threads.
+set route_threads 12
