@@ -106,8 +106,9 @@ outcome of each run is kept with the run records.
        applies between neighbouring partitions in a row. Events and evictions
        are chained per column, which brings the busiest cut to about 630
        wires and the spine to about 30 um.
-     - floorplan check of channel widths (now), global-route overflow of the
-       top (once global route is run)
+     - floorplan check of channel widths; global route of the top in run
+       ``top_first_route``, whose 30 um spine overflowed near the centre, so
+       the spine is now 42 um
    * - R10
      - A 128-bit popcount in B4 took about 1,075 ps at SS (11 levels of 3:2
        counters), over the 840 ps period, with the NACK threshold compare
@@ -115,7 +116,8 @@ outcome of each run is kept with the run records.
      - serious
      - The line carries a received ``count``, updated in B2 and B3. B4 does
        one subtract, and the threshold change adds one 4-bit compare.
-     - placed timing of the partition at SS
+     - timing of the routed partition at SS in run ``bank_first_route``
+       (setup met after extraction, +5.2 ps)
    * - R11
      - The latency table left out one bank register, so the path was 13
        cycles with no margin.

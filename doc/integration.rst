@@ -225,10 +225,17 @@ lengths will be known after scan insertion and are delivered with the views.
 Power
 -----
 
-The chip grid must connect to the feed points on M9 at the top of the block.
-The block's IR analysis takes these points as ideal supplies, so any drop in
-the chip grid above them adds to the block's drop. The static IR drop limit of
-3% per rail is split into 1.0% inside a partition and 2.0% in the top.
+The chip grid must connect to the block's M9 straps, which run at a 21.6 um
+pitch across the whole die. We expect the chip to place micro-bumps on a
+pitch of about 43 um, so the block's IR analysis feeds each rail at 84 bump
+sites on a 43.2 um checkerboard, twice the strap pitch, so that every bump
+stands over one VDD and one VSS strap. A bump's pad covers about 16 um of its
+strap, and we model it as five feed points 4 um apart, because M9 is thin
+and a single point would push the whole bump current through one 1.6 um
+square. The points are written by ``make signoff-bumps`` from the top's power
+grid. Any drop in the chip grid above the bumps adds to the block's drop.
+The static IR drop limit of 3% per rail is split into 1.0% inside a
+partition and 2.0% in the top.
 
 .. list-table::
    :header-rows: 1
@@ -252,36 +259,40 @@ the chip grid above them adds to the block's drop. The static IR drop limit of
      - 104 mW
 
 The SRAM figures are estimates, not results of the SRAM model. The power of
-the logic will come from the activity of the workload bench run and is not
-known yet.
+the logic comes from the activity of the workload testbench run on the final
+netlist, in the sign-off run of each level.
 
 Hand-off views
 --------------
 
-None of these views has been built yet. Each will be built by the block's
-Makefile, for the frozen design and again after the NACK threshold change,
-which keeps the outline and pins.
+``make handoff`` builds both levels to GDS and collects each level's views in
+``build/handoff/sack_bank`` and ``build/handoff/sack_cache``. The partition's
+views are the ones the top is built with. Each Liberty corner is written in
+an OpenROAD session that loads that corner alone, from the routed database
+and its extracted parasitics, with the SDC read without driving cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 78
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - full layout of ``sack_cache`` with the eight banks
-   * - LEF
-     - abstract with outline, pins, obstructions and the M9 feed points
-   * - Liberty
-     - timing model per corner: SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-       The SRAM model is characterized at the typical corner only, so its arcs
-       in both views are estimates.
-   * - netlist
+   * - ``LEVEL.gds``
+     - full layout, with the kit's cells and, at the top, the eight banks.
+       The SRAMs are the kit's abstract macros and stay empty cells
+   * - ``LEVEL.lef``
+     - abstract with outline, pins and obstructions
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model per corner. The SRAM model is characterized at the
+       typical corner only, so its arcs are derated estimates at SS and FF
+   * - ``LEVEL.v``
      - routed Verilog netlist with scan
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes, with the clocks and
-       port budgets above
-   * - pin order
-     - pins along each side, in order
+   * - ``LEVEL.spef``
+     - extracted parasitics of the routed level
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints for the ``func`` and ``shift`` modes. They source the
+       port-budget helper of the sign-off installation
+       (``/opt/signoff/sdc.tcl``), which must be present where they are read
+   * - ``pins.csv``
+     - every pin with its direction, layer, centre and edge, in order along
+       each edge

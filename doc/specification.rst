@@ -337,21 +337,23 @@ apart, on a 0.144 um pitch common to the M3 and M5 tracks so that their pins
 land on the top's tracks. The channels hold buffers and the north and south
 routes, and the placer may fill at most a fifth of them.
 
-The spine is 30 um high. Its busiest cut in the plan carries about 630
-horizontal wires: the arrival bus (55), the fill bus (193), one event stream
-(97), one eviction stream (193), and credits, control, status and scan. M4 and
-M6 give 36 tracks per um together, so at 60% use the cut needs 29 um. Note
-that the eviction merge at the centre takes the four centre banks directly
-(see the top units), so over the last 60 um on either side of the centre two
-more eviction streams cross the cut, about 1,020 wires in all. That stretch
-needs about 47 um at 60% use, or 28 um at full use, so its congestion must be
-judged at global route. A north strip of 8 um holds the fill and eviction port
+The spine is 42 um high. The plan sized it at 30 um for about 630 horizontal
+wires at its busiest cut: the arrival bus (55), the fill bus (193), one event
+stream (97), one eviction stream (193), and credits, control, status and scan.
+The eviction merge at the centre takes the four centre banks directly (see
+the top units), so near the centre two more eviction streams cross the cut,
+about 1,020 wires, and the spine's own logic routes there too. The first
+global route of the 30 um spine overflowed there. At the worst cut about
+1,360 routes met room for about 1,110, which is 37 per um on M2, M4 and M6
+after the global router's adjustments. 42 um gives 14% more room than that
+count (run ``top_first_route``).
+A north strip of 8 um holds the fill and eviction port
 registers and a south strip of 8 um the AHB-Lite and scan ports, both reached
 through the centre channel. Arrivals and events enter at the west end of the
 spine, where ``clk`` and ``rst_n`` also enter, and ``hclk`` and ``hresetn``
 enter on the south edge.
 
-With partitions of 117.6 by 133.1 um, the die is 512.4 by 314.6 um. The top
+With partitions of 117.6 by 133.1 um, the die is 512.4 by 326.6 um. The top
 routes signals on M2 to M7, and M8 and M9 carry only power.
 
 Port budgets
