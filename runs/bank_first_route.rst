@@ -70,22 +70,62 @@ Figures
      - detailed placement
      - clock tree
      - global route
-   * - setup WNS / TNS at SS (ps)
-     - -16.2 / -24.7
-     - -77.7 / -8,903
-     - -98.3 / -11,752
-   * - hold WNS / TNS at FF (ps)
+     - sign-off
+   * - setup WNS at SS (ps)
+     - -16.2
+     - -77.7
+     - -98.3
+     - -77.3
+   * - hold WNS at FF (ps)
      - not timed
-     - -42.3 / -6,842
-     - -39.5 / -5,398
+     - -42.3
+     - -39.5
+     - -32.1 (-46.3 at SS)
    * - area (um²)
      - 8,353
+     - 8,996
      - 8,996
      - 8,996
    * - cells
      - 25,660
      - 32,777
      - 32,777
+     - 31,069 without taps and fill
+
+Sign-off
+--------
+
+``make signoff-run-sack_bank`` ran the whole configuration in both modes at
+SS, TT and FF on the final database and GDS (about 19 minutes at ``-j 8``).
+The first run failed on ``slack``, ``electrical`` and ``record``. The misses
+went into ``signoff/pending`` and a second run with ``--record`` wrote
+``runs/signoff.csv``::
+
+    FAIL  slack  setup/func/SS: -0.077264 ns, g_pair[1].u_meta_sram.u_ram/rd_out[17] to b2_duplicate_reg/D; 180 of 13396 endpoints miss
+                 hold/func/SS: -0.046269 ns, rst_n to rst_n_pin_reg/D; 272 of 13396 endpoints miss
+                 hold/func/FF: -0.032133 ns, rst_n to rst_n_pin_reg/D; 452 of 13396 endpoints miss
+    FAIL  electrical  slew: b3_window[0]_reg/D 0.4386 ns (at most 0.32)
+                      port_buffers: 2 ports meet logic with no buffer or pad between: arr_valid, fill_valid
+    SIGNOFF OPEN sack_bank (not signed off): 25 passed; open: slack, electrical
+
+Sign-off's parasitics put setup at -77 ps, where the flow's own extraction
+in ``flow/final.tcl`` had read +5.2 ps on the same path. The setup path shows
+the clock structure at work: the tree builder put five delay buffers (125 ps)
+ahead of the whole register tree to match the clock gates' branch, the meta
+SRAM's clock comes off that tree at 310 ps, and the capture register, behind
+the lookup stage's clock gate, is clocked at 238 ps.
+
+Everything else passed, among them DRC (on 36 of 168 windows, as the check
+draws them), LVS, routing, grid, equivalence, crossings, gate simulation of
+the bench on the final netlist, mutants and coverage. Port registers stay
+within 32 ps of the mean arrival (limit 42 ps). The static drop is 0.60% on
+VSS and 0.57% on VDD, against 1.0%, and the workload draws 28.6 mW at TT, of
+which 26.4 mW is the SRAMs' estimate.
+
+The project's own checks on the final database and netlist pass: SLVT 2.85%
+of 31,069 cells, start utilization 54.1%, the scan flush of all four chains
+(1,618 and 1,619 flops, with 4,638 hold buffers among them) and the
+four-state reset simulation.
 
 Weaknesses
 ----------

@@ -9,3 +9,6 @@ bank_place_trial half-space hold,sack_bank,detailed placement,-8.8,-8.8,not run,
 top_first_synthesis,sack_cache,synthesis,not timed,not timed,not run,not run,not run,4697
 top_place_trial,sack_cache,detailed placement,-32.6,-479,not run,not run,not run,130413
 bank_clock_tree_trial,sack_bank,clock tree (reports only; no database written),-72.4,-6776,-59.3,not run,not run,8895
+bank_first_route,sack_bank,sign-off (routed and streamed),-77.3,-8619,-46.3,0,0,8996
+top_first_route 30 um spine,sack_cache,global route stopped with overflow (timing after the clock tree),-255.0,-6447,-139.3,90890,not run,131334
+top_first_route 42 um spine,sack_cache,global route,-744.5,-954093,-272.9,0,not run,131382

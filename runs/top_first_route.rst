@@ -91,3 +91,63 @@ The spine is now 42 um high, 14% over the measured need.
    * - cells, with the 8 partitions as one each
      - 38,865
      - 47,675
+
+Global route of the 42 um spine
+-------------------------------
+
+The run after the change (``make sack_cache-grt``) used the routed
+partition's views. Placement ended at -0.4 ps on the top's own paths (the
+scan enable paths, which only the flow times, at -170 ps). The partition
+balance added its buffers again (mean register arrival 707 ps), and hold
+repair inserted 7,987 buffers and stopped at -141 ps at FF.
+
+Global route converged after 11 extra passes with no overflow::
+
+    M2  usage 22.28%   M3 19.91%   M4 26.40%   M5 13.73%   M6 23.45%   M7 2.40%
+    Total overflow 0
+    [INFO GRT-0018] Total wirelength: 736153 um
+
+A route with one congestion pass had left 69,893 gcells of overflow, of
+which only 1,699 were horizontal in the spine. Nearly all of the rest sat over
+the partitions at a vertical capacity of 0, so the global router does not see
+M7 over a partition as free, although the partition's abstract blocks only
+M1 to M6. M7 carries 2.4% of the demand. Why is not known yet.
+
+Timing on global-route parasitics is far from met, so detailed routing was
+not started::
+
+    worst slack max -744.52    (u_fill.u_port_gate/ENA, from fill_valid)
+    worst slack min -272.89
+
+The worst path runs from the north pin ``fill_valid`` through an ``INVx8``
+that drives a long wire (413 ps) to the fill port's clock gate. The stage does
+no repair after global route yet. The top's clock latency at the port
+reference is 957 ps at SS with these parasitics. The asynchronous
+``rst_n`` also fails its 840 ps bound by 211 ps, because its input delay
+counts from the mean register arrival while ``set_max_delay
+-ignore_clock_latency`` ignores only the capture side; the bound needs an
+input delay without the reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (42 um spine)
+     - detailed placement
+     - clock tree
+     - global route
+   * - setup WNS at SS (ps), top's own paths
+     - -0.4
+     - -235.2 with scan enable
+     - -744.5
+   * - hold WNS / TNS at FF (ps)
+     - not timed
+     - -141.3 / -30,935
+     - -272.9 / -162,098
+   * - overflow
+     -
+     -
+     - 0
+   * - cells, with the 8 partitions as one each
+     - 39,414
+     - 48,974
+     - 48,974
