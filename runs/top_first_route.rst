@@ -125,8 +125,22 @@ no repair after global route yet. The top's clock latency at the port
 reference is 957 ps at SS with these parasitics. The asynchronous
 ``rst_n`` also fails its 840 ps bound by 211 ps, because its input delay
 counts from the mean register arrival while ``set_max_delay
--ignore_clock_latency`` ignores only the capture side; the bound needs an
-input delay without the reference pin.
+-ignore_clock_latency`` ignores only the capture side. The top's SDC now
+gives both asynchronous resets an input delay on the clock alone, which
+sign-off's early run on the synthesized netlist accepts; the layout has not
+been rebuilt with it.
+
+A repair on global-route parasitics was then tried inside the stage
+(``repair_design`` and setup and hold repair between ``global_route
+-start_incremental`` and ``-end_incremental``). Setup repair made it worse,
+so the trial was stopped during hold repair and the stage was left as it was::
+
+    [INFO RSZ-0094] Found 6263 endpoints with setup violations.
+        final |      83 |     714 |      264 |     18 |    37 |    +0.0% | -3001.226 |   -54771.0 | -1340612.1 |   7331 | u_fill.port_data\[95\]_reg/D
+
+It removed 83 buffers on the way. Why the slack fell from -745 to -3,001 ps
+was not looked into. The global-route database above is the one from before
+the trial.
 
 .. list-table::
    :header-rows: 1

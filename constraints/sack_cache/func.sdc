@@ -93,9 +93,11 @@ if {[info exists ::flow_scan_enable_free]} {
 # synchronizers. Each is referred to its synchronizer's clock and bounded to
 # one period of it, so that the pin reaches the first stage well inside the
 # resolution cycle, and its hold check is dropped because no clock launches
-# it.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
+# it. Their input delays name the clock alone, without the reference pin of
+# the port budgets, because the bound ignores clock latency and would
+# otherwise start at the mean register arrival.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous core reset: no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
