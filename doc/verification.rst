@@ -210,4 +210,5 @@ Known weaknesses
   (``EVICT_DEPTH`` 6).
 * The final completion retransmits whole ranges, so it also shows that every
   connection can finish, but not how fast.
-* Coverage is not part of CI yet.
+* ``scan_out`` is checked only by the gate-level scan flush
+  (``doc/gate_simulation.rst``), which runs outside CI.
