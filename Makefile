@@ -114,9 +114,11 @@ build/sack_bank/sack_bank_TT.lib build/sack_bank/sack_bank_FF.lib: build/sack_ba
 .PHONY: sack_bank-views
 sack_bank-views: $(BLOCK_VIEWS_sack_cache)
 
-# Scripts that a level's placement and clock tree stages source besides their own
+# Scripts that a level's placement, clock tree and global-route stages source
+# besides their own
 PLACE_SCRIPTS_sack_cache := flow/column_buffers.tcl flow/channel_logic.tcl flow/scan_top.tcl
 CTS_SCRIPTS_sack_cache := flow/clock_strays.tcl
+GRT_SCRIPTS_sack_cache := flow/lib/grt_repair.tcl
 
 $(foreach level,sack_bank sack_cache,$(eval $(call level_rules,$(level))))
 
@@ -133,7 +135,7 @@ build/$(1)/5_cts.odb: build/$(1)/5_cts.sum
 
 build/$(1)/6_grt.sum: FORCE build/$(1)/5_cts.odb $(COMMON) flow/global_route.tcl flow/lib/shift_paths.tcl flow/lib/clock_cells.tcl \
 		flow/settings/$(1)/place.tcl flow/settings/$(1)/cts.tcl flow/settings/$(1)/route.tcl \
-		constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
+		constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1)) $(GRT_SCRIPTS_$(1))
 	$$(checksum)
 
 build/$(1)/6_grt.odb: build/$(1)/6_grt.sum
