@@ -78,7 +78,7 @@ not complete after that fails the run.
      - ``evt_ready`` and ``evict_ready`` held low under full load, then
        released, arrivals returned while their connection's fill waits, the
        resend queue filled, the fairness of the event merges and of the
-       eviction merges, and the port registers with their spares: 80 words
+       eviction merges, and the two entries of each port merge: 80 words
        queued behind each port and released with ready alternating and with
        ready held high (a word at every high edge), the evictions of each
        bank in the order of their fills, and one-edge pulses of
@@ -99,7 +99,7 @@ not complete after that fails the run.
      - a core reset alone in mid-traffic with lent lines, queued evictions
        and credits held, an access in the first cycle after the sweep, the
        two orders of the message model (see below), and core resets that
-       meet both port spares full and both readies alternating, with the
+       meet both port merges with two words and both readies alternating, with the
        ``RESET`` event held and then taken by one edge of ``evt_ready``
    * - ``test=fabric_reset``
      - a fabric reset alone, asserted in each ``hclk`` cycle of a write, and
@@ -350,7 +350,7 @@ did not finish in its time.
   (``--seed 2``), so that the ``RESET`` event counts as sent whenever it is
   offered. This differs only in a ``PENDING`` cycle with ``evt_valid`` high,
   where the mutant would leave ``PENDING`` without sending the event. The
-  core reset clears the event port and its spare, the merges, their skid
+  core reset clears the event port's two entries, the merges, their skid
   buffers and every bank's event queue, so before the ``RESET``
   event only the event of an arrival taken after the reset can load the
   port. All eight banks take ``rst_n`` from the one synchronizer and

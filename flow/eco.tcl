@@ -173,6 +173,22 @@ if {[info exists route_threads]} {
 }
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
 
+# Non-default rules off the kept clock wires
+# The tree builder puts the root nets of each clock tree under a non-default
+# rule. The router reads a stored wire without its TAPER marks, so the pin
+# ends of those nets are checked at the rule's double spacing, and a route
+# of an unchanged partition database gave 432 M1 and M2 markers that no pass
+# cleared. Nets that keep their wires are routed under the default rule and
+# get their own rule back afterwards.
+set ndr_rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend ndr_rules $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
 # A pin without an access point
 # In run bank_fourth_tree the route stopped in its second pass with
 # DRT-1231 on b2_window[5]_reg/D, a net the ECO had not touched. The route
@@ -188,7 +204,14 @@ if {[catch {detailed_route -output_drc $out/reports/eco_drt_violations.rpt -drou
             odb::dbWire_destroy [$net getWire]
         }
     }
+    foreach {net rule} $ndr_rules {
+        $net setNonDefaultRule $rule
+    }
+    set ndr_rules {}
     detailed_route -output_drc $out/reports/eco_drt_violations.rpt -droute_end_iter $route_iterations -verbose 1
+}
+foreach {net rule} $ndr_rules {
+    $net setNonDefaultRule $rule
 }
 write_db $out/7_eco.odb
 
