@@ -349,6 +349,21 @@ puts "eco: [dict get $counts added] cells added, [dict get $counts resized] resi
     [dict get $counts moved] moved, [dict get $counts removed] removed"
 puts "eco: [llength $unwired] nets to route: [lsort $unwired]"
 
+# Non-default rules off the kept clock wires
+# The router reads a stored wire without its TAPER marks, so the pin ends of
+# the clock trees' root nets were checked at their rule's double spacing
+# (570 markers after the first pass, most on M1, which no pass can clear).
+# Nets that keep their wires are routed under the default rule and get their
+# own rule back afterwards, as in the timing ECO stage.
+set ndr_rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set ndr_rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
 # Detailed route of the changed nets
 # A pin that the router finds no access to (DRT-1231) can sit on a net that
 # the ECO did not touch. That net loses its wire too and the route runs
@@ -392,8 +407,15 @@ for {set attempt 1} {1} {incr attempt} {
             puts "eco: no access at $pin, [$net getName] loses its wire"
             lappend unwired [$net getName]
             odb::dbWire_destroy [$net getWire]
+            if {[dict exists $ndr_rules [$net getName]]} {
+                $net setNonDefaultRule [dict get $ndr_rules [$net getName]]
+                dict unset ndr_rules [$net getName]
+            }
         }
     }
+}
+dict for {name rule} $ndr_rules {
+    [find_net $name] setNonDefaultRule $rule
 }
 
 write_db $eco_dir/7_eco.odb
