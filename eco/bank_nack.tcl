@@ -80,11 +80,15 @@ proc find_pin {path} {
         [string range $path [expr {$split + 1}] end]]
 }
 
+# A register keeps the bus bit of its RTL name, and the database holds the
+# brackets escaped, as the frozen registers have them. With raw brackets the
+# timer could not find the new registers in the extracted SPEF.
 proc create_inst {name master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no master $master_name"
     }
+    set name [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     if {$inst eq "NULL"} {
         error "eco: cannot create $name"
@@ -270,7 +274,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set hold_buffers {}
 foreach name $registers {
-    regexp {\[(\d+)\]} $name match bit
+    regexp {\[(\d+)\\?\]} $name match bit
     set register [find_inst $name]
     for {set count 0} {1} {incr count} {
         set slack [get_property [get_pins $name/D] slack_min]

@@ -163,3 +163,50 @@ The same M1 and M2 markers came up in the partition's timing ECO of run
 ``bank_fifth_route``, on a database whose own route had ended clean, and
 their cause is not known yet.
 
+
+Cause of the markers, and the clean route
+-----------------------------------------
+
+A detailed route of the partition's own routed database, with nothing
+changed, gave 432 metal spacing markers after its first pass (227 on M1 and
+205 on M2, 278 of them against the VDD and VSS rails), so the ECO's cells
+were not their cause. Every marker involved one of the 90 root nets that
+the tree builder puts under a non-default rule of double spacing on M1 to
+M3. The router tapers that rule at each pin and stores the taper with the
+wire (1,569 ``TAPER`` marks in the frozen DEF), but it does not read the
+marks back, so on a second route the pin-end vias and patches were checked
+at the rule's 36 nm instead of 18 nm. M1 is no routing layer, so no pass
+could clear them, which is why the timing ECO of run ``bank_fifth_route``
+held 227 M1 markers for twelve passes.
+
+Both ECO stages now take the rule off every net that keeps its wire before
+the route and put it back afterwards (commits c72cb47 and 5080bef). The
+unchanged database then routed with no marker in one pass. ``make
+eco-sack_bank ECO_THREADS=4`` (commit 5080bef) routed the same 37 cells and
+55 nets in one attempt with no DRT-1231::
+
+    [INFO DRT-0199]   Number of violations = 206.
+    [INFO DRT-0199]   Number of violations = 25.
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The route took 26 minutes. The final stage, the GDS, the three views and
+the share check followed::
+
+    added        37
+    removed       0
+    resized       0
+    moved         0
+    total     31588  instances of build/sack_bank/7_final.odb, fill, taps and decaps left out
+    share      0.12% of the instances changed, bound 3.0%
+    eco_share: PASS
+
+The final stage read -56.35 ps of setup and -15.01 ps of hold at FF, the
+frozen partition's figures, so the ECO added no miss of its own.
+
+The four pin registers of ``nack_k`` keep the raw brackets of their RTL
+names in the database, where the frozen registers have escaped ones. The
+views' sessions could not find them in the extracted SPEF (460 warnings
+STA-1648 and STA-1650), so the nets at those four registers were timed
+without their parasitics in the views. The register names need the same
+escaping as the frozen ones, which is open.

@@ -18,8 +18,8 @@ gds = "build/eco/sack_bank/sack_bank.gds"
 [frozen]
 start = "build/sack_bank/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["cfg_nack_k_pin*", "cfg_nack_k_input*", "nack_threshold*"]
-reason = "cells of the NACK threshold ECO: four pin registers of cfg_nack_k on the enable register's clock leaf and scan chain, a port buffer on each of its bits, and the gates of the count compare that gate the report and the NACK state left for the line"
+except = ["cfg_nack_k_pin*"]
+reason = "the four pin registers of cfg_nack_k that the NACK threshold ECO adds join the clock tree at the enable's pin register; the ECO's port buffers and compare gates change no kept item"
 
 # Modes
 # Each mode's SDC holds scan_en and test_mode by case analysis.
