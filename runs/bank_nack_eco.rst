@@ -210,3 +210,11 @@ views' sessions could not find them in the extracted SPEF (460 warnings
 STA-1648 and STA-1650), so the nets at those four registers were timed
 without their parasitics in the views. The register names need the same
 escaping as the frozen ones, which is open.
+
+With the registers named as the frozen ones (commit 1845984), ``make
+eco-sack_bank ECO_THREADS=4`` ran the ECO again with the same route
+(206, 25, 26 and 0 markers) and the same share (0.12%), and the views'
+sessions read the extracted SPEF without a warning. The first ECO sign-off
+run, before the fix, also failed its frozen check on two exception
+patterns that matched no kept change, so the exceptions are now the four
+registers alone, which join the clock tree.

@@ -27,4 +27,5 @@ bank_fifth_route ECO stage,sack_bank,timing ECO (981 hold buffers; detailed rout
 bank_fifth_route final,sack_bank,sign-off (final from the routed database),-56.3,-6016,-15.0,0 after 5 extra passes,0 router markers; DRC and LVS pass,9038
 top_third_trial E,sack_cache,global route (trial on partition views from its global route),-120.7,-21381,-102.2,0 after 22 extra passes (first pass 2698),not run,not measured
 bank_nack_eco fifth,sack_bank,ECO detailed route (stopped in its third pass with DRT-1231),not timed,not timed,not timed,not run,354 after the second pass,not measured
-top_fourth_run,sack_cache,global route (stopped with GRT-0116 in the incremental route after repair),-166.1 (clock tree),not read,-58.6 (clock tree),0 after 4 extra passes before repair,not run,not measured
+top_fourth_run,sack_cache,sign-off (finished from the routed database; timing ECO stage stopped in its detailed route),-48.4,-250.9,-148.9,0 after 4 extra passes (first pass 1097),0 router markers,167264
+bank_nack_eco clean route,sack_bank,ECO final and views (route clean after the non-default rule fix; sign-off found raw bracket names),-56.3,-6026,-15.0,not run,0 router markers,15648
