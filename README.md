@@ -11,41 +11,47 @@ partition (`sack_bank`, four SRAMs each) around the shared top logic
 
 ![Routed top](doc/images/sack_cache_route.png)
 
-The routed top (`sack_cache`, run `top_first_signoff`): two rows of four
+The routed top (`sack_cache`, run `top_fourth_run`): two rows of four
 partitions face each other across the 42 um spine, which holds the shared
-logic and most of its wiring. The fill and eviction ports lie on the north
-edge and the AHB-Lite and scan ports on the south edge, and their wires
-reach the spine through the channels beside partitions 1 and 2.
+logic and most of its wiring. Arrivals and events enter at the spine's west
+end, the fill and eviction ports lie on the north edge, and the AHB-Lite
+and scan ports on the south edge, and the north and south wires reach the
+spine through the channels beside partitions 1 and 2 (and 5 and 6).
 
 ## Targets and results
 
-The partition was rebuilt from its floorplan in this pass with the flow of
-commit 902331f, and its figures come from its whole `signoff run` (run
-`bank_fifth_route`). The top was not rebuilt to GDS in this pass. Its
-sign-off figures are still those of run `top_first_signoff` (RTL of commit
-1da1fb2, flow of commit b75a102). Trials of the current top flow to global
-route (run `top_third_trial`, on partition views written from the
-partition's global route) give the figures in the last column; they predate
-the two-entry ports of commit dbabfae. The records of all runs are in
-`runs/`. Testbench, mutant and coverage figures come from sign-off's bench
-at commit dbabfae. Timing rests on the SRAMs' typical-only view with a 10%
-derate, so every path through an SRAM is an estimate.
+The partition's figures come from its whole `signoff run` (run
+`bank_fifth_route`, flow of commit 902331f). The top was built again on the
+partition's final views with the RTL of commit dbabfae and the flow of
+commit f45f0a0 (run `top_fourth_run`); its timing ECO stage was stopped in
+its detailed route, so the top was finished from its routed database, and
+its figures come from `make signoff-top ECO_LEVELS=` at commit 1845984.
+That run ended SIGNOFF FAIL: besides the open items below, three pending
+rows (IR drop, clock slew, pulse width) matched nothing any more and were
+removed in commit 66169a7, and the record check found the main figures
+moved from those of run `top_first_signoff`.
+The records of all runs are in `runs/`. Testbench, mutant and coverage
+figures come from sign-off's bench at commit dbabfae. Timing rests on the
+SRAMs' typical-only view with a 10% derate, so every path through an SRAM is
+an estimate.
 
-| target | specification | partition (`bank_fifth_route`) | top (`top_first_signoff`) | top trial (`top_third_trial` D, global route) |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -56.3 ps (253 endpoints), SRAM reads into B2 | -284 ps (274 endpoints); flat -284 ps | -106.9 ps (estimate), eviction port gate, changed since |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | -15.0 ps at FF (99 endpoints), scan inputs, no post-route hold repair | -327 ps at FF; flat -327.5 ps | -50.2 ps at FF (estimate) |
-| hold buffers | (issue goal: a tenth of about 11,000 at the top) | 5,874 | about 11,000 | 2,789 |
-| sustained arrival rate | >= 98 per 100 cycles | 100.00 (bench `test=workload`) | | |
-| arrival to event without contention | <= 13 cycles | 12 (bench `test=latency`) | | |
-| cells | partition about 24,000, top's own about 12,000 | 21,497 synthesized | 25,596 synthesized | 27,052 synthesized (before the port entries) |
-| outline | partition at most 15,700 um2, top at most 170,000 um2 | 117.558 x 133.110 um (15,648 um2), goal passes | 512.4 x 326.6 um | 512.406 x 326.430 um (167,264 um2) |
-| first global-route pass | no overflow and no extra passes | 5 extra passes | 80,481 overflow, 35 extra passes | 1,747 overflow, 8 extra passes |
-| SLVT cells | at most 35% | 2.67% of 31,584 cells | 3.7% | not measured |
-| skew at the port registers | within 42 ps of the mean | | 962 of 9,139 registers outside | all within 25 ps at SS and FF (clock tree, estimate) |
-| static IR drop | 1.0% partition, 2.0% top | 0.60% | 2.83% VDD, 4.96% VSS | new grid: 1.76% VDD, 1.67% VSS on a scratch grid |
-| routing, DRC, LVS | clean | clean (0 router markers; DRC and LVS pass) | pass | not run |
-| coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.68% of lines, 99.38% of branches of the whole bench (commit dbabfae) | |
+| target | specification | partition (`bank_fifth_route`) | top (`top_fourth_run`) |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -56.3 ps (253 endpoints), SRAM reads into B2 | -48.4 ps (13 endpoints), `fill_data` into the fill port registers; -2.9 ps at `evict_data[83]` |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | -15.0 ps at FF (99 endpoints), scan inputs, no post-route hold repair | -148.9 ps at FF (862 endpoints), scan path into an eviction port entry, no post-route hold repair |
+| hold buffers | (goal: a tenth of about 11,000 at the top) | 5,874 | 2,462 (1,694 at the clock tree, 768 at global route) |
+| sustained arrival rate | >= 98 per 100 cycles | 100.00 (bench `test=workload`) | |
+| arrival to event without contention | <= 13 cycles | 12 (bench `test=latency`) | |
+| cells | partition about 24,000, top's own about 12,000 | 21,497 synthesized | 29,383 synthesized |
+| outline | partition at most 15,700 um2, top at most 170,000 um2 | 117.558 x 133.110 um (15,648 um2), goal passes | 512.406 x 326.430 um (167,264 um2), goal passes |
+| first global-route pass | no overflow and no extra passes | 5 extra passes | 1,097 overflow on the clock tree's database; the stage's route needed 4 extra passes |
+| skew at the port registers | within 42 ps of the mean | | 116.4 ps at SS, 389 of 852 port registers outside (the eviction port entries) |
+| clock slew | 60 ps at TT | passes | passes |
+| slew | 320 ps | passes | 40 pins over at SS, up to 390.7 ps |
+| static IR drop | 1.0% partition, 2.0% top | 0.60% | 1.74% VDD, 1.67% VSS |
+| routing, DRC, LVS | clean | clean (0 router markers; DRC and LVS pass) | clean (0 router markers; DRC and LVS pass) |
+| SLVT cells | at most 35% | 2.67% of 31,584 cells | 1.27% of 37,456 cells |
+| coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.68% of lines, 99.38% of branches of the whole bench (commit dbabfae) |
 
 ## What is closed and what is open
 
@@ -78,10 +84,16 @@ Closed:
 * The partition routes clean: with the pin band at 0.5 um the router ended
   with no marker, and sign-off's routing, DRC and LVS pass
   (`runs/bank_fifth_route.rst`).
-* The top's hold repair fell from about 11,300 buffers to 2,789 in the
-  trial, with scan chains grouped by clock net, and every port register
-  lay within 25 ps of the mean clock arrival once stray clock pins got
-  buffers of their own (`runs/top_third_trial.rst`).
+* The top routes clean on the final partition views: its global route
+  ends with no overflow after the repair, the detailed route ended with no
+  marker after six passes, and sign-off's routing and LVS pass. Its static
+  IR drop (1.74% VDD, 1.67% VSS), clock slew and pulse widths now pass,
+  and hold buffers fell from about 11,000 to 2,462
+  (`runs/top_fourth_run.rst`).
+* Both ECO stages route a changed database clean. The markers that no pass
+  cleared came from the clock root nets' non-default rule, whose tapers the
+  router does not read back from a stored wire; the rule is now taken off
+  the kept wires for the route (`runs/bank_nack_eco.rst`).
 * The NACK threshold ECO's specification, RTL patch and bench patch
   (`eco/`, `make eco-rtl`), with directed tests for K = 0, 1, 2, 3, 5 and
   15, holes that fill before K, and writes of K in mid-traffic: 12 of 12
@@ -94,48 +106,38 @@ Closed:
 Open:
 
 * The partition (`runs/bank_fifth_route.rst`) ends SIGNOFF OPEN, with
-  slack its only open check. Setup misses by 56.3 ps at SS on the meta SRAMs' reads into B2:
-  the 5% derate reads the capture clock early and the launch late on two
-  trees that part at the clock port, and three well-founded attempts have
-  missed it. Hold misses by 15.0 ps at FF on scan inputs: the timing ECO
-  stage added 981 hold buffers and its route stopped at 607 markers, so the
-  partition is finished from its routed database. Its clock tree stage adds
-  5,874 hold buffers, mostly on scan chains that global placement stitches
-  across clock gates; the top's grouping of chains by clock net is not yet
-  applied to the partition.
-* The top has not been routed or signed off since `top_first_signoff`. Its
-  flow now has `test_mode` repaired, stray clock pins rebuffered, scan
-  chains grouped by clock net, logic kept out of the channels, the scan
-  ports at the foot of the centre channel, and a timing ECO stage on the
-  routed database, each seen only in trials. The two-entry ports have not
-  been placed yet. In the trial the fill inputs still missed hold by up to
-  42.9 ps at FF and the arrival inputs setup by 14.3 ps, because the
-  budget's reference register hangs on the clock gates' tree, which parts
-  from the port registers' tree at the clock port. A run of the committed
-  top flow on the final partition views (`make sack_cache-final`, commit
-  dbabfae) stopped in its global-route stage: the route itself needed only
-  4 extra passes (689,882 um), but the incremental route after the
-  repair's 397 wire buffers ended congested (GRT-0116), and the stage
-  fails on that. After placement `scan_out[0]` missed its budget by 59.8 ps,
-  and the clock tree added 1,694 hold buffers.
-* The first global-route pass of the top still overflows (1,747 in the
-  trial), mostly in the spine's top gcell row west of the centre, where the
-  fill bus's repair buffers run their wires next to the partitions' pins.
+  slack its only open check. Setup misses by 56.3 ps at SS on the meta
+  SRAMs' reads into B2: the 5% derate reads the capture clock early and the
+  launch late on two trees that part at the clock port, and three
+  well-founded attempts have missed it. Hold misses by 15.0 ps at FF on
+  scan inputs. With the route fix above, the timing ECO stage on a scratch
+  copy of the routed partition is running again (981 hold buffers), and it
+  is not yet in the partition's flow.
+* The top (`runs/top_fourth_run.rst`) misses setup by 48.4 ps at SS on 13
+  fill inputs and by 2.9 ps at one eviction output, and hold by 148.9 ps at
+  FF on 862 endpoints. The budget's reference register and the port
+  registers share only the clock port, so the derate costs the port paths
+  about 100 ps at SS; the eviction port entries of the two-entry merges lie
+  116 ps after the mean clock arrival, so the port skew check fails; 40
+  pins exceed the 320 ps slew limit. Its timing ECO stage repaired hold to
+  -19.6 ps with 1,456 buffers on the routed database, but its detailed
+  route of 7,731 nets read 9,837 markers after the first pass and was
+  stopped, so the top was finished from its routed database.
+* The first global-route pass of the top still overflows (1,097),
+  mostly in the spine's top gcell row west of the centre.
 * In shift mode, OpenSTA times no path into or out of the flops behind
   clock gates while `scan_en` is held at 1, so the project's flat shift-mode
   timing leaves those flops out.
-* The NACK threshold ECO on the databases: `make eco-sack_bank` put the 37
-  cells of the change into the frozen partition of run `bank_fifth_route`
-  (0.12% of its instances, against the 3% bound), but its detailed route
-  of the 55 touched nets left 570 and then 354 markers after its first two
-  passes, most of them metal spacing on M1 and M2 as in the partition's
-  timing ECO, and stopped in its third with DRT-1231 on an untouched
-  register whose retry could not find the pin by its printed name (fixed in
-  commit ea52322; the rerun had not finished when this pass ended). The ECO
-  sign-off configurations have not run, `make eco-sack_cache` has not run,
-  and the ECO's hand-off views and release 1.0 are not made.
-* The top's own logic is about twice the planned 12,000 cells, mostly in
-  the skid buffers of the eviction and event paths.
+* The NACK threshold ECO routes clean into the frozen partition (37 cells,
+  0.12% of its instances, against the 3% bound). Its first sign-off run
+  found the four new registers named with raw brackets, so their nets lost
+  their parasitics and power and IR could not run; the names are fixed
+  (commit 1845984) and the ECO is being rebuilt. `make eco-sack_cache`, the
+  top's ECO sign-off, the ECO's hand-off views and release 1.0 are not
+  made.
+* The top's own logic is about two and a half times the planned 12,000
+  cells, mostly in the skid buffers of the eviction and event paths and
+  the two-entry port merges.
 * A long in-order burst to one connection holds once every 128 arrivals
   (99.2% of the cycle rate), as the specification states.
 * `make signoff` has not been run in one go.
