@@ -148,3 +148,14 @@ the balance leaves them late, and the nets behind the slew misses, have not
 been read yet. The ECO stage's hold repair and its route of 7,731 nets
 are the next step for hold, and a shared clock trunk for the budget's
 reference register and the port registers the next for the port paths.
+
+The project's own checks in the same target: SLVT share 1.27% of 37,456
+cells, utilization 79.76% of the core, the channels, the scan flush and
+the four-state reset pass. The port window check reads 425 of 9,143
+registers more than 42 ps from the mean of 807.6 ps at SS, and flat timing
+across both levels in functional mode at SS reads -53.7 ps of setup and
+-109.2 ps of hold; the flat-timing target stops at that first failing
+mode and corner, so the other three were not run. The run's verdict was
+SIGNOFF FAIL: the failures beyond the open rows were the three rows that
+matched nothing and the record check, whose figures a ``--only ...
+--record`` run was renewing when this pass ended.

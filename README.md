@@ -131,10 +131,19 @@ Open:
 * The NACK threshold ECO routes clean into the frozen partition (37 cells,
   0.12% of its instances, against the 3% bound). Its first sign-off run
   found the four new registers named with raw brackets, so their nets lost
-  their parasitics and power and IR could not run; the names are fixed
-  (commit 1845984) and the ECO is being rebuilt. `make eco-sack_cache`, the
-  top's ECO sign-off, the ECO's hand-off views and release 1.0 are not
-  made.
+  their parasitics and power and IR could not run. With the names fixed
+  (commit 1845984), `signoff run signoff/sack_bank_eco.toml` passed 28
+  checks, frozen, equivalence, parasitics, power and IR among them, and
+  failed slack, with the frozen partition's own misses (-56.4 ps setup,
+  -15.0 ps hold), and record, since runs/signoff.csv has no row for the ECO
+  yet. `make eco-sack_cache`, the top's ECO sign-off, the ECO's hand-off
+  views and release 1.0 are not made.
+* The project's own checks on the top (`make signoff-top`): SLVT share,
+  utilization, channels, scan flush through every chain and the four-state
+  reset pass. The port window fails (425 of 9,143 registers more than 42 ps
+  from the mean at SS), and flat timing across both levels fails in
+  functional mode at SS (setup -53.7 ps, hold -109.2 ps), where the target
+  stops, so the other modes and corners of flat timing were not run.
 * The top's own logic is about two and a half times the planned 12,000
   cells, mostly in the skid buffers of the eviction and event paths and
   the two-entry port merges.
