@@ -157,5 +157,7 @@ across both levels in functional mode at SS reads -53.7 ps of setup and
 -109.2 ps of hold; the flat-timing target stops at that first failing
 mode and corner, so the other three were not run. The run's verdict was
 SIGNOFF FAIL: the failures beyond the open rows were the three rows that
-matched nothing and the record check, whose figures a ``--only ...
---record`` run was renewing when this pass ended.
+matched nothing and the record check. ``signoff run signoff/sack_cache.toml
+--only bench,size,placement,power,slack,routing --record`` then renewed
+the top's rows of ``runs/signoff.csv``, except the timed endpoint count
+(43,806 against 39,474), which comes from a check outside that list.
