@@ -111,8 +111,11 @@ Open:
   launch late on two trees that part at the clock port, and three
   well-founded attempts have missed it. Hold misses by 15.0 ps at FF on
   scan inputs. With the route fix above, the timing ECO stage on a scratch
-  copy of the routed partition is running again (981 hold buffers), and it
-  is not yet in the partition's flow.
+  copy of the routed partition (981 hold buffers) read 2,109 and then 197
+  markers, but stopped in its third pass with DRT-1231 on
+  `u_event_queue.entry_data[119]_reg/SI`, a pin it had not touched, as in
+  run `bank_fifth_route`; its retry of every signal net was at 1,231
+  markers when this pass ended. The stage is not in the partition's flow.
 * The top (`runs/top_fourth_run.rst`) misses setup by 48.4 ps at SS on 13
   fill inputs and by 2.9 ps at one eviction output, and hold by 148.9 ps at
   FF on 862 endpoints. The budget's reference register and the port
