@@ -15,6 +15,22 @@ sack_bank,setup_slack_ns,-0.055227
 sack_bank,synth_cells,23255
 sack_bank,timed_endpoints,27406
 sack_bank,wire_length_um,202329
+sack_bank_eco,bench_arrival_rate_pct,100
+sack_bank_eco,bench_cycles,15763
+sack_bank_eco,bench_idle_eviction_cycles,9
+sack_bank_eco,bench_idle_latency_cycles,12
+sack_bank_eco,cell_area_um2,4779.11
+sack_bank_eco,core_area_um2,15111.4
+sack_bank_eco,die_area_um2,15648.1
+sack_bank_eco,excepted_endpoints,0
+sack_bank_eco,exceptions,3
+sack_bank_eco,hold_slack_ns,-0.015011
+sack_bank_eco,period_ns,0.84
+sack_bank_eco,power_mw,28.777
+sack_bank_eco,setup_slack_ns,-0.056355
+sack_bank_eco,synth_cells,23370
+sack_bank_eco,timed_endpoints,27422
+sack_bank_eco,wire_length_um,202484
 sack_cache,bench_arrival_rate_pct,100
 sack_cache,bench_cycles,15763
 sack_cache,bench_idle_eviction_cycles,9
