@@ -86,11 +86,35 @@ foreach net [$block getNets] {
 # moved the late input of one path onto the next and took the worst slack
 # from -55.2 to -61.3 ps after the route.
 global_route -start_incremental -allow_congestion
-repair_design
+# Sign-off's extraction reads slews a little above this session's: in run
+# top_fourth_run, 40 pins from 321 to 391 ps at SS against the limit of 320
+# ps, where this stage's repair found 4. A level may repair with a margin
+# (eco_slew_margin, in percent).
+repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+
+# Late clock gates onto earlier taps (levels that set advance_margin), on
+# the routed parasitics, ahead of the repairs that their arrivals steer
+if {[info exists advance_margin]} {
+    source flow/lib/clock_advance.tcl
+    clock_advance $block clk
+    clock_advance_report $block clk
+}
 source flow/lib/clock_cells.tcl
 hold_clock_tree $block 1
+# Setup is repaired on sign-off's functional constraints, with the test
+# controls held low: left free, as the flow leaves them for the hold repair
+# of the shift paths, the paths from scan_en into the partitions (-71.7 ps,
+# flow only) headed the repair in run top_eco_one, and the fill inputs'
+# paths (-46.9 ps) were left.
+set test_controls [get_ports -quiet {scan_en test_mode}]
+if {[llength $test_controls]} {
+    set_case_analysis 0 $test_controls
+}
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -max_passes $eco_setup_passes
+if {[llength $test_controls]} {
+    unset_case_analysis $test_controls
+}
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal \
     -max_buffer_percent $eco_hold_buffer_percent
 hold_clock_tree $block 0
@@ -191,24 +215,49 @@ foreach net [$block getNets] {
 
 # A pin without an access point
 # In run bank_fourth_tree the route stopped in its second pass with
-# DRT-1231 on b2_window[5]_reg/D, a net the ECO had not touched. The route
-# then starts again with every signal wire taken off and the guides kept.
-if {[catch {detailed_route -output_drc $out/reports/eco_drt_violations.rpt -droute_end_iter $route_iterations \
-        -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
+# DRT-1231 on b2_window[5]_reg/D, a net the ECO had not touched, and in a
+# trial of the partition's stage on u_event_queue.entry_data[119]_reg/SI.
+# Routing every signal net again took longer than the whole stage. The
+# nets on the named cell lose their wires too, and the route starts again,
+# up to eco_access_retries times.
+if {![info exists eco_access_retries]} {
+    set eco_access_retries 4
+}
+for {set attempt 0} {1} {incr attempt} {
+    # The error's own message holds only its code: the pin is read from the
+    # router's log, which tee keeps.
+    set route_log ""
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/eco_drt_violations.rpt \
+            -droute_end_iter $route_iterations -verbose 1]} message]} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries} {
         error $message
     }
-    puts "eco: $message, routing every signal net again"
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
+        error "eco: no pin named by $message in the router's log"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name, named in: $message"
+    }
+    set unwired_here {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend unwired_here [$net getName]
+        # A net routed again from nothing gets its own rule back.
+        set index [lsearch -exact $ndr_rules $net]
+        if {$index >= 0 && $index % 2 == 0} {
+            $net setNonDefaultRule [lindex $ndr_rules [expr {$index + 1}]]
+            set ndr_rules [lreplace $ndr_rules $index [expr {$index + 1}]]
         }
     }
-    foreach {net rule} $ndr_rules {
-        $net setNonDefaultRule $rule
-    }
-    set ndr_rules {}
-    detailed_route -output_drc $out/reports/eco_drt_violations.rpt -droute_end_iter $route_iterations -verbose 1
+    puts "eco: $message on [$inst getName]; [llength $unwired_here] nets of [$inst getName] unwired ([join $unwired_here {, }]), route again"
 }
 foreach {net rule} $ndr_rules {
     $net setNonDefaultRule $rule
