@@ -1,6 +1,9 @@
 # Sign-off of both levels
 
 SIGNOFF_CORES ?= 8
+# Extra flags of the whole sign-off runs, such as --record once the figures
+# of a new database are to be kept
+SIGNOFF_FLAGS ?=
 
 OWN_CHECKS_sack_bank := slvt-share-sack_bank utilization-sack_bank scan-flush-sack_bank xcheck-sack_bank
 OWN_CHECKS_sack_cache := slvt-share-sack_cache utilization-sack_cache channels port-skew flat-timing \
@@ -32,7 +35,7 @@ signoff-top:
 
 signoff-run-sack_bank signoff-run-sack_cache: signoff-run-%:
 	@mkdir -p build/signoff
-	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_CORES) | tee build/signoff/$*.log
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee build/signoff/$*.log
 
 # Bump points, written again after the top's die or grid has moved
 signoff-bumps: build/sack_cache/3_pdn.odb

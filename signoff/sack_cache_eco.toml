@@ -109,6 +109,14 @@ hold = { "u_bank*/scan_in*" = 0 }
 stage = "layout"
 reason = "each partition's scan_in is rewired onto the top's chains after global placement and is read only in shift"
 
+# Lockup latches
+# The placement stage puts one on each side of every partition in chains 0
+# to 7 (flow/scan_top.tcl); the ECO keeps the frozen top's.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses between the top's clock tree and a partition's, transparent while clk is low ahead of a partition and while clk is high after it, so that each crossing is sampled half a cycle from its launch; they pass scan data only"
+
 # Inputs that the specification leaves unread
 [[allow]]
 what = "unread_input"
