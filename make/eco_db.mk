@@ -45,9 +45,9 @@ $(ECO_BUILD)/frozen_sack_bank.md5 $(ECO_BUILD)/frozen_sack_cache.md5: $(ECO_BUIL
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Patched RTL
-$(ECO_RTL_sack_bank) &: $(ECO_PATCHES) $(RTL_sack_bank)
-	$(MAKE) eco-rtl ECO_BUILD=$(ECO_BUILD)
-	touch $(ECO_RTL_sack_bank)
+# The copy keeps the dates of files whose content has not changed (see
+# eco-rtl), so the stamp stands for it.
+$(ECO_RTL_sack_bank): $(ECO_BUILD)/copy.stamp
 
 # Patched RTL through the frozen synthesis, as sign-off's synthesized netlist
 $(ECO_BANK)/synth.v: $(ECO_RTL_sack_bank) flow/synth.tcl flow/settings/common.tcl flow/settings/sack_bank/synth.tcl \
@@ -163,4 +163,4 @@ $(ECO_TOP)/sack_cache.gds: $(ECO_TOP)/7_final.def $(ECO_BANK)/sack_bank.gds $(EC
 		--block-gds $(ECO_BANK)/sack_bank.gds --allow-empty 'fakeram_.*' --out $@ 2>&1 | tee $(ECO_TOP)/gds.log
 
 .PHONY: eco-sack_cache
-eco-sack_cache: $(ECO_TOP)/7_final.odb $(ECO_TOP)/sack_cache.gds
+eco-sack_cache: $(ECO_TOP)/7_final.odb $(ECO_TOP)/sack_cache.gds $(ECO_BUILD)/copy.stamp
