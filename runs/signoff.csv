@@ -35,16 +35,16 @@ sack_cache,bench_arrival_rate_pct,100
 sack_cache,bench_cycles,15763
 sack_cache,bench_idle_eviction_cycles,9
 sack_cache,bench_idle_latency_cycles,12
-sack_cache,cell_area_um2,6416.26
+sack_cache,cell_area_um2,6479.02
 sack_cache,core_area_um2,165457
 sack_cache,die_area_um2,167265
 sack_cache,excepted_endpoints,340
 sack_cache,exceptions,15
-sack_cache,hold_slack_ns,-0.148904
+sack_cache,hold_slack_ns,-0.032809
 sack_cache,max_delays_ns,2.84
 sack_cache,period_ns,0.84
-sack_cache,power_mw,241.597
-sack_cache,setup_slack_ns,-0.048404
+sack_cache,power_mw,241.54
+sack_cache,setup_slack_ns,-0.05186
 sack_cache,synth_cells,29375
-sack_cache,timed_endpoints,39474
-sack_cache,wire_length_um,618219
+sack_cache,timed_endpoints,43806
+sack_cache,wire_length_um,621489
