@@ -29,3 +29,5 @@ top_third_trial E,sack_cache,global route (trial on partition views from its glo
 bank_nack_eco fifth,sack_bank,ECO detailed route (stopped in its third pass with DRT-1231),not timed,not timed,not timed,not run,354 after the second pass,not measured
 top_fourth_run,sack_cache,sign-off (finished from the routed database; timing ECO stage stopped in its detailed route),-48.4,-250.9,-148.9,0 after 4 extra passes (first pass 1097),0 router markers,167264
 bank_nack_eco clean route,sack_bank,ECO final and views (route clean after the non-default rule fix; sign-off found raw bracket names),-56.3,-6026,-15.0,not run,0 router markers,15648
+top_eco_one,sack_cache,timing ECO stage on top_fourth_run's routed database and final (signoff run --only slack clocks electrical),-63.9,-2141,-30.5,not run (incremental),0 router markers,167264
+top_eco_two,sack_cache,sign-off after the timing ECO stage (SIGNOFF OPEN),-51.9,-1436,-32.8,not run (incremental),0 router markers; DRC passes,167264
