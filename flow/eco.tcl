@@ -117,6 +117,25 @@ if {[llength $test_controls]} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal \
     -max_buffer_percent $eco_hold_buffer_percent
+# Hold of the asynchronous reset inputs as the scan shift mode times them
+# (levels that set eco_shift_hold_inputs, pairs of port and clock). The
+# functional constraints give these inputs no hold check, since they enter
+# two-flop synchronizers; in shift mode test_mode passes them to the logic
+# as test inputs with half of the shift period outside, from the mean clock
+# arrival, so a synchronizer's first stage clocked late misses hold there
+# (rst_n into u_reset.u_core_sync.stage1_reg, -32.8 ps at FF in sign-off of
+# run top_eco_two). The shift-mode minimum input delay is put on each such
+# port, its functional hold exception taken off, and hold repaired again:
+# the other endpoints were repaired just before, so only these paths remain.
+if {[info exists eco_shift_hold_inputs]} {
+    foreach {port clock} $eco_shift_hold_inputs {
+        set pin [get_ports $port]
+        unset_path_exceptions -hold -from $pin
+        set_input_delay -min 0 {*}[at_mean_arrival $clock] $pin
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal \
+        -max_buffer_percent $eco_hold_buffer_percent
+}
 hold_clock_tree $block 0
 
 # Legalize the new and resized cells only

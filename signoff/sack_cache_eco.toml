@@ -19,9 +19,13 @@ odb = "build/eco/sack_cache/7_final.odb"
 gds = "build/eco/sack_cache/sack_cache.gds"
 
 # The top's netlist and layout stay as in the frozen database, since the
-# patched partition keeps its outline and pins.
+# patched partition keeps its outline and pins. The start is the frozen
+# top's DEF, written by the same final stage as its database: the ECO top's
+# database is that stage run again on the ECO partition's views, and came
+# out byte for byte the frozen one, which sign-off refuses as a start
+# ("frozen.start is the final layout itself").
 [frozen]
-start = "build/sack_cache/7_final.odb"
+start = "build/sack_cache/7_final.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # Modes

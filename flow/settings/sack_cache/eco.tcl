@@ -19,3 +19,8 @@ set advance_window 25
 # Slew repair with a margin of 15%: sign-off read pins up to 8.5% over the
 # limit where the stage's repair had found none (see flow/eco.tcl)
 set eco_slew_margin 15
+
+# Reset inputs whose shift-mode hold the stage repairs (port and clock):
+# rst_n missed hold into its synchronizer by 32.8 ps at FF in shift mode in
+# the sign-off of run top_eco_two (see flow/eco.tcl)
+set eco_shift_hold_inputs {rst_n clk hresetn hclk}
