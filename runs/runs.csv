@@ -31,3 +31,4 @@ top_fourth_run,sack_cache,sign-off (finished from the routed database; timing EC
 bank_nack_eco clean route,sack_bank,ECO final and views (route clean after the non-default rule fix; sign-off found raw bracket names),-56.3,-6026,-15.0,not run,0 router markers,15648
 top_eco_one,sack_cache,timing ECO stage on top_fourth_run's routed database and final (signoff run --only slack clocks electrical),-63.9,-2141,-30.5,not run (incremental),0 router markers,167264
 top_eco_two,sack_cache,sign-off after the timing ECO stage (SIGNOFF OPEN),-51.9,-1436,-32.8,not run (incremental),0 router markers; DRC passes,167264
+bank_rebuild,sack_bank,sign-off (rebuilt from an empty build folder at commit 531e0ca; SIGNOFF OPEN),-56.3,-6016,-15.0,0 after 5 extra passes,0 router markers; DRC and LVS pass,9038

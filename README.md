@@ -184,7 +184,14 @@ Open:
   the two-entry port merges.
 * A long in-order burst to one connection holds once every 128 arrivals
   (99.2% of the cycle rate), as the specification states.
-* `make signoff` has not been run in one go.
+* `make signoff` has not been run in one go. The partition was rebuilt
+  from an empty build folder at commit 531e0ca (run `bank_rebuild`, 67
+  minutes to its views on 8 threads) with every figure equal to run
+  `bank_fifth_route`'s, and its sign-off ended SIGNOFF OPEN again (28
+  passed, slack open); the top was not rebuilt in that run.
+* The top ECO stage's repair of the reset inputs' shift-mode hold and the
+  ECO top's [frozen] start on the frozen top's DEF (commit bf648c8) have
+  not run on a database yet.
 
 ## Test command
 
