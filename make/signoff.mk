@@ -9,15 +9,19 @@ OWN_CHECKS_sack_bank := slvt-share-sack_bank utilization-sack_bank scan-flush-sa
 OWN_CHECKS_sack_cache := slvt-share-sack_cache utilization-sack_cache channels port-skew flat-timing \
 	scan-flush-sack_cache xcheck-sack_cache
 
-.PHONY: signoff signoff-bank signoff-top signoff-run-sack_bank signoff-run-sack_cache signoff-bumps ci-coverage
+.PHONY: signoff signoff-bank signoff-top signoff-run-sack_bank signoff-run-sack_cache signoff-run-sack_bank_eco signoff-run-sack_cache_eco signoff-bumps ci-coverage
 
 # Every step runs even after one fails, and the target fails at the end.
 # SIGNOFF OPEN exits 0, so the verdicts are printed beside the step count.
+# The NACK threshold ECO's databases and configurations follow the frozen
+# ones in the same run, since release 1.0 is one run of both.
+SIGNOFF_LOGS := $(foreach c,sack_bank sack_cache sack_bank_eco sack_cache_eco,build/signoff/$(c).log)
 signoff:
-	rm -f build/signoff/sack_bank.log build/signoff/sack_cache.log
+	rm -f $(SIGNOFF_LOGS)
 	status=0; bash scripts/ci_steps.sh sack_bank-final sack_bank-views sack_cache-final \
-		signoff-run-sack_bank signoff-run-sack_cache $(OWN_CHECKS_sack_bank) $(OWN_CHECKS_sack_cache) || status=$$?; \
-	tail -qn 1 build/signoff/sack_bank.log build/signoff/sack_cache.log || status=1; \
+		signoff-run-sack_bank signoff-run-sack_cache $(OWN_CHECKS_sack_bank) $(OWN_CHECKS_sack_cache) \
+		eco-sack_bank eco-sack_cache signoff-run-sack_bank_eco signoff-run-sack_cache_eco || status=$$?; \
+	tail -qn 1 $(SIGNOFF_LOGS) || status=1; \
 	exit $$status
 
 signoff-bank:
@@ -33,7 +37,7 @@ signoff-top:
 	tail -qn 1 build/signoff/sack_cache.log || status=1; \
 	exit $$status
 
-signoff-run-sack_bank signoff-run-sack_cache: signoff-run-%:
+signoff-run-sack_bank signoff-run-sack_cache signoff-run-sack_bank_eco signoff-run-sack_cache_eco: signoff-run-%:
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee build/signoff/$*.log
 
