@@ -42,11 +42,13 @@ build/kit/lib/merged_%_SS.lib: flow/lib/merge_liberty.tcl $(UNPACKED)
 
 # Checksums
 # A stage reruns only when the content of one of its inputs has changed. Its
-# checksum file is rewritten only then, so make sees the change by date.
+# checksum file is rewritten only then, so make sees the change by date. The
+# new sum goes to a file named by the shell's process number, so that two
+# make processes that check the same stage do not move each other's file.
 define checksum
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 COMMON := flow/settings/common.tcl flow/lib/open.tcl flow/lib/checks.tcl

@@ -41,8 +41,8 @@ ECO_FROZEN_sack_cache := $(ECO_FROZEN_TOP)/$(notdir $(FINAL_FROM_sack_cache))
 $(ECO_BUILD)/frozen_sack_bank.md5 $(ECO_BUILD)/frozen_sack_cache.md5: $(ECO_BUILD)/frozen_%.md5: FORCE
 	@mkdir -p $(@D)
 	@for file in $(ECO_FROZEN_$*); do [ -f $$file ] || { echo "eco: $$file is not built yet"; exit 1; }; done
-	@md5sum $(ECO_FROZEN_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(ECO_FROZEN_$*) > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Patched RTL
 # The copy keeps the dates of files whose content has not changed (see

@@ -14,13 +14,24 @@ OWN_CHECKS_sack_cache := slvt-share-sack_cache utilization-sack_cache channels p
 # Every step runs even after one fails, and the target fails at the end.
 # SIGNOFF OPEN exits 0, so the verdicts are printed beside the step count.
 # The NACK threshold ECO's databases and configurations follow the frozen
-# ones in the same run, since release 1.0 is one run of both.
+# ones in the same run, since release 1.0 is one run of both. Once the
+# partition's views are written, its sign-off, own checks and ECO run beside
+# the top's flow on SIDE_CORES, and the top's sign-off waits for them,
+# because its levels check reads the partition's report.
+SIDE_CORES ?= 5
 SIGNOFF_LOGS := $(foreach c,sack_bank sack_cache sack_bank_eco sack_cache_eco,build/signoff/$(c).log)
+SIDE_STEPS := signoff-run-sack_bank $(OWN_CHECKS_sack_bank) eco-sack_bank signoff-run-sack_bank_eco
 signoff:
-	rm -f $(SIGNOFF_LOGS)
-	status=0; bash scripts/ci_steps.sh sack_bank-final sack_bank-views sack_cache-final \
-		signoff-run-sack_bank signoff-run-sack_cache $(OWN_CHECKS_sack_bank) $(OWN_CHECKS_sack_cache) \
-		eco-sack_bank eco-sack_cache signoff-run-sack_bank_eco signoff-run-sack_cache_eco || status=$$?; \
+	rm -f $(SIGNOFF_LOGS) build/signoff/side.log build/signoff/side.status
+	@mkdir -p build/signoff
+	status=0; bash scripts/ci_steps.sh sack_bank-final sack_bank-views || status=$$?; \
+	( SIGNOFF_CORES=$(SIDE_CORES) bash scripts/ci_steps.sh $(SIDE_STEPS) > build/signoff/side.log 2>&1; \
+		echo $$? > build/signoff/side.status ) & \
+	bash scripts/ci_steps.sh sack_cache-final || status=$$?; \
+	wait; cat build/signoff/side.log; \
+	[ "$$(cat build/signoff/side.status)" = 0 ] || status=1; \
+	bash scripts/ci_steps.sh signoff-run-sack_cache $(OWN_CHECKS_sack_cache) \
+		eco-sack_cache signoff-run-sack_cache_eco || status=$$?; \
 	tail -qn 1 $(SIGNOFF_LOGS) || status=1; \
 	exit $$status
 
