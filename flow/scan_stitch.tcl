@@ -93,6 +93,77 @@ proc synchronizers_together {order seconds} {
     return $joined
 }
 
+# Clock groups
+# Levels that set scan_group_by_clock visit the flops of one clock net (a
+# gate's output or the free clock) together, as the top's chains do: a shift
+# step between two branches of the tree that part near the root loses up to
+# about 40 ps of hold to the derate, and such steps took most of the hold
+# buffers. A chain goes next to the group with the flop nearest to where it
+# stands, and through each group by nearest neighbour.
+proc nearest_flop {flops x y} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+        lassign [flop_centre $flop] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return [list $best $best_distance]
+}
+
+proc clock_net_of {flop} {
+    return [[[$flop findITerm CLK] getNet] getName]
+}
+
+proc clock_crossings {order} {
+    set crossings 0
+    set previous ""
+    foreach flop $order {
+        set clock [clock_net_of $flop]
+        if {$previous ne "" && $clock ne $previous} {
+            incr crossings
+        }
+        set previous $clock
+    }
+    return $crossings
+}
+
+proc by_clock_group {flops x y} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [clock_net_of $flop] $flop
+    }
+    set order {}
+    while {[dict size $groups]} {
+        set best ""
+        dict for {clock members} $groups {
+            lassign [nearest_flop $members $x $y] index distance
+            if {$best eq "" || $distance < $best_distance} {
+                set best $clock
+                set best_index $index
+                set best_distance $distance
+            }
+        }
+        set members [dict get $groups $best]
+        dict unset groups $best
+        set index $best_index
+        while {1} {
+            set flop [lindex $members $index]
+            set members [lreplace $members $index $index]
+            lappend order $flop
+            lassign [flop_centre $flop] x y
+            if {![llength $members]} break
+            set index [lindex [nearest_flop $members $x $y] 0]
+        }
+    }
+    return $order
+}
+
 proc output_net {inst} {
     global block
     set iterm [$inst findITerm QN]
@@ -182,10 +253,17 @@ foreach domain $scan_domains {
         set middle [expr {[llength $group] / 2}]
         set order [concat [serpentine [lrange $group 0 [expr {$middle - 1}]] 1] \
             [serpentine [lrange $group $middle end] 0]]
+        lassign [lindex $ports $chain] scan_in scan_out
+        if {[info exists scan_group_by_clock] && $scan_group_by_clock} {
+            set crossings [clock_crossings $order]
+            set start [[lindex [[$block findBTerm $scan_in] getBPins] 0] getBBox]
+            set order [by_clock_group $order [expr {([$start xMin] + [$start xMax]) / 2}] \
+                [expr {([$start yMin] + [$start yMax]) / 2}]]
+            puts "scan chain $scan_in: $crossings crossings between clock nets by location, [clock_crossings $order] by clock group"
+        }
 
         set order [synchronizers_together $order $seconds]
 
-        lassign [lindex $ports $chain] scan_in scan_out
         set previous [[$block findBTerm $scan_in] getNet]
         set followers [$previous getITerms]
         foreach flop $order {

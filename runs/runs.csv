@@ -32,3 +32,4 @@ bank_nack_eco clean route,sack_bank,ECO final and views (route clean after the n
 top_eco_one,sack_cache,timing ECO stage on top_fourth_run's routed database and final (signoff run --only slack clocks electrical),-63.9,-2141,-30.5,not run (incremental),0 router markers,167264
 top_eco_two,sack_cache,sign-off after the timing ECO stage (SIGNOFF OPEN),-51.9,-1436,-32.8,not run (incremental),0 router markers; DRC passes,167264
 bank_rebuild,sack_bank,sign-off (rebuilt from an empty build folder at commit 531e0ca; SIGNOFF OPEN),-56.3,-6016,-15.0,0 after 5 extra passes,0 router markers; DRC and LVS pass,9038
+bank_scan_groups,sack_bank,sign-off (scan chains grouped by clock net; record check failed on moved figures),-52.5,-4985,-4.8,0 after 4 extra passes,0 router markers; DRC and LVS pass,8748

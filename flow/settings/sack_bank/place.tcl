@@ -16,3 +16,9 @@ set port_buffer BUFx4_ASAP7_75t_R
 set scan_domains {
     {clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
 }
+
+# Each chain visits the flops of one clock net together (see scan_stitch.tcl).
+# By location they stepped between clock nets thousands of times, and the
+# clock tree stage added 5,874 hold buffers, mostly on those steps (run
+# bank_fifth_route).
+set scan_group_by_clock 1
