@@ -30,6 +30,16 @@ reset that meets a full spare and of the ``RESET`` event, the spares lost or
 reordered no word and left the event latency at 12 edges, so their only
 finding is T10.
 
+A fourth review read the stage at the eviction port merge's inputs as a plan,
+from the requirements and the changed sections of the specification (top
+units and latency, the gate and flop counts, the north strip), with the top
+RTL read only to check them and no run reports, and T14 to T18 come from it.
+Its cases of ``evict_ready`` held low, alternating and pulsed, of one column
+alone and of all four columns streaming, of a core reset that meets full
+staged entries, and of the round robin's fairness found no word lost,
+reordered or starved, and it recomputed the 10-cycle eviction latency and
+the 776 flops and four gates.
+
 The last column names the test or flow run that checks each fix. Bench runs are
 named by their plusarg, and ``make model`` runs the message model and the
 pipeline model. A fix counts as checked only once its run has passed, and the
@@ -304,7 +314,7 @@ already exercises the case.
        whether the centre merge's skid entries and arbiter stand in the spine
        or in the north strip.
      - serious
-     - open
+     - The centre merge now stores every column's word in skid entries of its own before its round robin and select, so the path into the port entries starts beside the centre merge (the specification's Top units and latency); where the placer puts those entries is T14, and no top layout of this RTL has been built yet.
      - run ``top_second_trial`` (global route) read only the five worst endpoints, which ran from ``evict_ready`` (up to -210.8 ps at SS, one of them ``g_evict_column[1].u_evict_merge.out_ready_reg``); the merge-to-port data path was not reported, so the finding is not settled
    * - T3
      - A context manager that changes ``fill_data`` between fills, as the
@@ -437,3 +447,50 @@ already exercises the case.
      - minor
      - The Integration notes' Port timing table gives the scan ports' budgets in both modes.
      - none
+   * - T14
+     - An eviction from ``u_bank0`` or ``u_bank3`` crosses about 194 um of
+       spine from its column's merge (x 61.8 or 450.6 um) to the centre
+       channel (x 256.2 um). The plan says only that the staged entries stand
+       beside the centre merge and places nothing, so a placer that pulls
+       column 0's staged entries toward the word's source rebuilds the long
+       path behind the stage: the round-robin select, its buffer tree and
+       about 158 um up the channel to the north strip. The plan derives none
+       of the remaining hops (column merge to staged entry, ending in a clock
+       gate's enable; staged entry to port entry; the port's accept down to
+       the skid pointers and the valid flags up to the port entries' gates).
+     - moderate
+     - open: the next top run reads where the placer puts the staged entries and times each hop; a placement region at the foot of the centre channel is the remedy if they drift
+     - the next top run (placement and global route)
+   * - T15
+     - The plan gives the 51.9 ps miss on 86 endpoints in run ``top_eco_two``
+       and the remedy, but no run after the stage, so no figure shows that the
+       eviction port entries now meet setup or where the worst path moved.
+     - minor
+     - The specification says that no top layout of this RTL has been built yet and that the outcome is open.
+     - the next top run
+   * - T16
+     - By the plan's own figures the spine now has at least 10,193 flops, 85%
+       of the 12,000-cell estimate for the top's own logic before any gate is
+       counted, and the plan never states the top's cell count against that
+       estimate. The stage also adds about 570 um2 of flops and select at the
+       spine's busiest cut, more than the 504 um2 where the centre channel
+       meets the spine.
+     - minor
+     - open: the synthesized cells and flops of the next top run are given against the estimate, with the cause of the excess; the design is neither padded nor cut
+     - the next top run (synthesis)
+   * - T17
+     - A verifier takes literally the statement that the grant, the select,
+       the port's word count and ``evict_valid`` depend only on registers
+       beside the centre merge. The port's count and ``evict_valid`` still
+       depend on ``evict_ready`` and on the port's own registers in the north
+       strip, as do the port entries' gate enables.
+     - minor
+     - The specification now says that the grant and select depend only on the skid buffers' counts and the round-robin register, and the rest also on ``evict_ready`` and the port's registers.
+     - none (text)
+   * - T18
+     - A verifier reading the top units expects every input of an event merge
+       to have a two-entry skid buffer, while the chain input from the east
+       has one entry with a bypass in the RTL.
+     - minor
+     - The specification now gives two entries for a bank input and one with a bypass for the stream from the east.
+     - none (text)

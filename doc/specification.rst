@@ -116,10 +116,13 @@ it, so its gate is enabled from registers and the round robin.
 
 Every merge register and every skid entry has a gate of its own. The
 eviction merges of columns 1 and 2 bring ten gates, and the centre merge,
-whose four inputs now come from registers in the spine and need one skid
-entry each, loses six. The clock tree then balances four more gates. The
+whose four inputs then came from registers in the spine and needed one skid
+entry each, lost six. The clock tree then balances four more gates. The
 second entries of the two port merges add two gates and 296 flops (96 and
-192 data bits, and a two-bit count and two pointers in each merge).
+192 data bits, and a two-bit count and two pointers in each merge). The
+stage at the centre merge's inputs (see Top units and latency) gives each of
+its four skid buffers a second entry, which adds four gates and 776 flops
+(192 data bits and two pointers for each input).
 
 Top units and latency
 ---------------------
@@ -135,15 +138,17 @@ the lower row, with column 0 at the west end.
 * One spine station registers the arrival and fill buses on their way east.
 * Events come back through one merge register per column, chained from
   column 3 to column 0. Each merge takes its two banks' events and the stream
-  from the east in turn, through two-entry skid buffers, so one event stream
-  crosses any cut of the spine. Column 0's merge register is the
+  from the east in turn, through a skid buffer on each input (two entries
+  for a bank, one with a bypass for the stream from the east), so one event
+  stream crosses any cut of the spine. Column 0's merge register is the
   event port, held in two entries that the port reads in turn.
 * Evictions gather at the centre of the spine. Each column merges its two
-  banks in a merge register of its own, and the centre merge takes the four
-  columns' streams in turn. Its output goes north through the centre channel
-  to the two port entries in the north strip, so every path into those
-  registers starts at a register in the spine. Fills
-  come the other way and are routed to their bank on fill credits.
+  banks in a merge register of its own, and the centre merge stores every
+  word of the four columns' streams in skid entries of its own before it
+  takes them in turn. Its output goes north through the centre channel to
+  the two port entries in the north strip, so every path into those
+  registers starts at a register beside the centre merge. Fills come the
+  other way and are routed to their bank on fill credits.
 * The AHB-Lite slave in the south strip reaches the core-domain register
   block through a request and acknowledge handshake.
 
@@ -159,8 +164,8 @@ port moves a word in every cycle. For example, with ``evict_ready`` low and
 the entries holding A and B, one edge with ``evict_ready`` high moves A. The
 merge takes C at the next edge into A's entry, so a port that alternates its
 ready moves a word at every high edge. A word that finds both entries empty
-is written at the same edge as the port register was before, so the
-latencies below are unchanged. The ``RESET`` event goes only into an empty
+is written at the same edge as a single port register would take it, so the
+two entries add no latency. The ``RESET`` event goes only into an empty
 port, and ``top_reset_event`` counts it as sent by the same rule
 (``evt_valid`` low).
 
@@ -194,19 +199,47 @@ Another stage on either path must come out of a station, so the wires between
 two registers then need a full cycle.
 
 Evictions have no latency bound. An eviction leaves the bank's ``evict_data``
-register for its column's merge register and reaches the port register at the
-next edge, so with the merges idle it takes two edges from every bank. The
-bench's ``test=latency`` run measures 9 cycles from the edge that takes a fill
-to the edge that takes the eviction it causes, and fails unless all eight
-banks take the same time. The merges of columns 1 and 2 were added after flat
-timing in run ``top_first_signoff``, where the centre merge still took
-partitions 1, 2, 5 and 6 straight from their pins into the port register and
-the path from ``u_bank1``'s ``evict_valid`` register missed setup by 185 ps at
-SS. On the RTL before them the same run measured 8 cycles for those four
-banks, so their evictions now take one cycle more. The two merges add 776
-flops to the spine in synthesis, 9,417 against 8,641. The event path is
-unchanged, and the same run still measures at most 12 cycles from an arrival
-to its event.
+register for its column's merge register, is written into a skid entry of
+the centre merge at the next edge and into a port entry at the one after, so
+with the merges idle it takes three edges from every bank. The bench's
+``test=latency`` run measures 10 cycles from the edge that takes a fill to
+the edge that takes the eviction it causes, and fails unless all eight banks
+take the same time.
+
+Unlike the other merges, the centre merge has no bypass on its inputs. A
+word from a column is always written into one of its skid buffer's two
+entries, and the round robin sees only stored words, so its grant and
+select depend only on the skid buffers' counts and the round-robin register.
+The port's word count, ``evict_valid`` and the port entries' gate enables
+also depend on ``evict_ready`` and the port's own registers, as before. The skid buffer registers its ready high while an
+entry is free. The column's merge sees that ready directly and sends at most
+one word per cycle, so the two entries never overflow, and a column alone
+still moves a word in every cycle while ``evict_ready`` is held high. For
+example, the skid buffer of column 2 takes A at edge 1 and B at edge 2, into
+its other entry. A port entry takes A at edge 2 as well, so the skid buffer
+holds one word after each edge and its ready stays high.
+
+The stage was added because the routed top of run ``top_eco_two`` missed
+setup by 51.9 ps at SS on 86 endpoints, most of them the eviction port's two
+entries. Those paths (764 ps at SS) ran from the columns' merge registers,
+spread along the spine, through the bypass of the centre merge's skid buffers
+and its round-robin select, whose select lines had a fanout of about 80 after
+buffering, to the north strip. The grant, and with it the port's word count
+and ``evict_valid``, also depended on the columns' valid flags through the
+bypass, and sizing alone could not shorten these paths. Before the stage the
+same bench run measured 9 cycles, so evictions now take one cycle more from
+every bank. No top layout of this RTL has been built yet, so whether
+the port entries now meet setup, and where the worst path moves, is open.
+
+The merges of columns 1 and 2 were added earlier, after flat timing in run
+``top_first_signoff``, where the centre merge still took partitions 1, 2, 5
+and 6 straight from their pins into the port register and the path from
+``u_bank1``'s ``evict_valid`` register missed setup by 185 ps at SS. On the
+RTL before them the same run measured 8 cycles for those four banks, so
+their evictions took one cycle more. The two merges add 776 flops to the
+spine in synthesis, 9,417 against 8,641. The event path is unchanged by
+either step, and ``test=latency`` still measures at most 12 cycles from an
+arrival to its event.
 
 Bank pipeline
 -------------
@@ -472,15 +505,18 @@ beside the centre now depends on where the placer puts the merges of columns
 42 um.
 A north strip of 8 um holds the fill and eviction port
 registers and a south strip of 8 um the AHB-Lite and scan ports, both reached
-through the centre channel. Arrivals and events enter at the west end of the
-spine, where ``clk`` and ``rst_n`` also enter, and ``hclk`` and ``hresetn``
-enter on the south edge just east of the AHB-Lite pins, so that the ``hclk``
-tree starts beside the logic it clocks. The scan ports close the south row of
-pins at a pitch of 0.5 um, so that they stand at the foot of the centre
-channel. Each chain ends in a top flop, and with the scan ports under a
-partition the nearest one stood about 200 um from its scan output, which
-left no room in the 420 ps that a scan output keeps outside in functional
-mode. From the spine, down the channel, the wire can take repeaters.
+through the centre channel. The eviction port's entries take their words only
+from the centre merge's skid entries, so no path from the columns along the
+spine continues up the centre channel in the same cycle. Arrivals and events
+enter at the west end of the spine, where ``clk`` and ``rst_n`` also enter,
+and ``hclk`` and ``hresetn`` enter on the south edge just east of the
+AHB-Lite pins, so that the ``hclk`` tree starts beside the logic it clocks.
+The scan ports close the south row of pins at a pitch of 0.5 um, so that they
+stand at the foot of the centre channel. Each chain ends in a top flop, and
+with the scan ports under a partition the nearest one stood about 200 um from
+its scan output, which left no room in the 420 ps that a scan output keeps
+outside in functional mode. From the spine, down the channel, the wire can
+take repeaters.
 
 With partitions of 117.6 by 133.1 um, the die is 512.4 by 326.6 um. The top
 routes signals on M2 to M7, and M8 and M9 carry only power.

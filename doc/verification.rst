@@ -80,9 +80,10 @@ not complete after that fails the run.
        resend queue filled, the fairness of the event merges and of the
        eviction merges, and the two entries of each port merge: 80 words
        queued behind each port and released with ready alternating and with
-       ready held high (a word at every high edge), the evictions of each
-       bank in the order of their fills, and one-edge pulses of
-       ``evt_ready``
+       ready held high (a word at every high edge), 20 evictions of the
+       two banks of column 2 alone with ready held high (a word in every
+       cycle through the centre merge's stage), the evictions of each bank
+       in the order of their fills, and one-edge pulses of ``evt_ready``
    * - ``test=credits``
      - the credit link at its limit, and a credit overrun
    * - ``test=window``

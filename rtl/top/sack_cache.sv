@@ -247,12 +247,16 @@ module sack_cache (
     );
   end
 
-  // Centre merge, whose output register is the eviction port
+  // Centre merge, whose output register is the eviction port. Its chain
+  // inputs are staged, because a column's word that went through the bypass
+  // and the select into the port entries missed setup at SS (run
+  // top_eco_two), and evictions have no latency bound.
   top_merge #(
     .WIDTH        (192),
     .BANK_INPUTS  (0),
     .CHAIN_INPUTS (4),
-    .OUTPUT_SPARE (1'b1)
+    .OUTPUT_SPARE (1'b1),
+    .CHAIN_STAGE  (1'b1)
   ) u_evict_port (
     .clk          (clk),
     .rst_n        (spine_rst_n),

@@ -1,18 +1,19 @@
-// We merge several streams into one output register, with a skid buffer on
-// each input and round-robin between them. Bank inputs come first and get two
-// skid entries, because the bank registers our ready at its pin, while chain
-// inputs from another merge see ready directly and get one. A word that finds
-// its skid buffer empty and wins goes straight into the output register, so an
-// idle merge adds one cycle. The inject input has priority and carries the
-// RESET event once after each reset, into an empty output register. A merge
-// that drives a top port (OUTPUT_SPARE) holds two words instead and shows the
-// older one at the port through a select, so that it decides to take a word
-// from its own registers alone and the port's ready reaches only registers.
+// We merge several streams in round robin into one output register, from a
+// skid buffer on each input. Bank inputs get two skid entries, because the
+// bank registers our ready at its pin, and chain inputs, which see ready
+// directly, get one that a winning word bypasses, so an idle merge adds one
+// cycle, or with CHAIN_STAGE two that every word waits in for a cycle, so that
+// the select starts at our own registers. The inject input has priority and
+// carries the RESET event once after each reset, into an empty output
+// register. A merge that drives a top port (OUTPUT_SPARE) holds two words and
+// shows the older one through a select, so that the port's ready reaches only
+// registers.
 module top_merge #(
   parameter int WIDTH = 96,
   parameter int BANK_INPUTS = 2,
   parameter int CHAIN_INPUTS = 1,
   parameter bit OUTPUT_SPARE = 1'b0,
+  parameter bit CHAIN_STAGE = 1'b0,
   localparam int INPUTS = BANK_INPUTS + CHAIN_INPUTS
 ) (
   input  logic                         clk,
@@ -42,7 +43,8 @@ module top_merge #(
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
     top_skid #(
       .WIDTH          (WIDTH),
-      .PIN_REGISTERED (i < BANK_INPUTS)
+      .PIN_REGISTERED (i < BANK_INPUTS),
+      .STAGED         (CHAIN_STAGE && i >= BANK_INPUTS)
     ) u_skid (
       .clk        (clk),
       .rst_n      (rst_n),

@@ -1,7 +1,8 @@
 // Receiving end of a registered-ready link
 module top_skid #(
   parameter int WIDTH = 96,
-  parameter bit PIN_REGISTERED = 1'b1
+  parameter bit PIN_REGISTERED = 1'b1,
+  parameter bit STAGED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,12 +21,14 @@ module top_skid #(
   logic       stored;
   logic       push;
   logic       pop;
+  logic       ready_next;
   logic [1:0] count;
   logic [1:0] count_next;
 
-  // Ready is raised only on an empty buffer. A sender that registers ready
-  // again at its pin can still move two words after we lower it, so it gets
-  // two entries and we keep a copy of its pin register to see the moves.
+  // Without a stage, ready is raised only on an empty buffer. A sender that
+  // registers ready again at its pin can still move two words after we lower
+  // it, so it gets two entries and we keep a copy of its pin register to see
+  // the moves.
   generate
     if (PIN_REGISTERED) begin : g_pin_copy
       logic ready_pin;
@@ -46,10 +49,25 @@ module top_skid #(
 
   assign arriving = in_valid & ready_seen;
   assign stored = count != 2'd0;
-  assign cand_valid = stored | arriving;
-  assign pop = take & stored;
-  assign push = arriving & (stored | !take);
   assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  // A staged input stores every word before the merge may select it, so the
+  // merge's grant and select start at our own registers, one cycle later.
+  // It serves only a sender that sees ready directly, so ready can stay high
+  // while one of the two entries is free and neither overflows.
+  generate
+    if (STAGED) begin : g_staged
+      assign cand_valid = stored;
+      assign pop = take;
+      assign push = arriving;
+      assign ready_next = count_next != 2'd2;
+    end else begin : g_bypass
+      assign cand_valid = stored | arriving;
+      assign pop = take & stored;
+      assign push = arriving & (stored | !take);
+      assign ready_next = count_next == 2'd0;
+    end
+  endgenerate
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,13 +75,13 @@ module top_skid #(
       in_ready <= 1'b1;
     end else begin
       count <= count_next;
-      in_ready <= count_next == 2'd0;
+      in_ready <= ready_next;
     end
   end
 
   // Entries and merge select
   generate
-    if (PIN_REGISTERED) begin : g_two
+    if (PIN_REGISTERED || STAGED) begin : g_two
       logic                  write_pointer;
       logic                  read_pointer;
       logic [1:0][WIDTH-1:0] entry;
@@ -100,9 +118,14 @@ module top_skid #(
         assign entry[i] = word;
       end
 
-      assign selected = (in_data & {WIDTH{grant & !stored}})
-                      | (entry[0] & {WIDTH{grant & stored & !read_pointer}})
-                      | (entry[1] & {WIDTH{grant & stored & read_pointer}});
+      if (STAGED) begin : g_stored
+        assign selected = (entry[0] & {WIDTH{grant & !read_pointer}})
+                        | (entry[1] & {WIDTH{grant & read_pointer}});
+      end else begin : g_passed
+        assign selected = (in_data & {WIDTH{grant & !stored}})
+                        | (entry[0] & {WIDTH{grant & stored & !read_pointer}})
+                        | (entry[1] & {WIDTH{grant & stored & read_pointer}});
+      end
     end else begin : g_one
       logic             entry_gclk;
       logic [WIDTH-1:0] entry;

@@ -62,7 +62,7 @@
       fail($sformatf("idle latency %0d cycles, over 13", longest));
     end
 
-    // Every bank's evictions pass two merge registers, so all banks take the same time
+    // Every bank's evictions pass a column merge and the centre merge's stage, so all banks take the same time
     longest = 0;
     foreach (conns[i]) begin
       probe_eviction(conns[i], eviction[bank_of(conns[i])]);

@@ -65,17 +65,19 @@
     check_spacing(event_log_cycle, 32, alternate ? 2 : 1, "event port");
   endtask
 
-  // Ten evicting fills in every bank wait behind evict_ready, then leave with ready alternating or
-  // held high. Evictions of one bank must leave in the order of their fills.
-  task automatic spare_evictions(int upper, bit alternate);
+  // Ten evicting fills in each given bank wait behind evict_ready, then leave with ready alternating
+  // or held high, and the first words of the release must be evenly spaced. The two banks of one
+  // column alone also leave at one word per cycle, through the centre merge's stage. Evictions of
+  // one bank must leave in the order of their fills.
+  task automatic spare_evictions(int upper, bit alternate, int banks[$], int spaced);
     logic [23:0] group[$];
     logic [23:0] expected_order[8][$];
     logic [23:0] conn;
     int          bank;
 
     for (int i = 0; i < 10; i++) begin
-      for (bank = 0; bank < 8; bank++) begin
-        group.push_back(make_conn(bank, 11 * i + 20, upper));
+      foreach (banks[j]) begin
+        group.push_back(make_conn(banks[j], 11 * i + 20, upper));
       end
     end
     preload(group);
@@ -94,13 +96,13 @@
     start_log();
     evict_alternate = alternate;
     evict_hold = 1'b0;
-    wait_logged(evict_log_cycle, 40);
+    wait_logged(evict_log_cycle, group.size());
     wait_fills();
     settle();
     port_log_on = 1'b0;
-    $display("port spare: %0d evictions after a release with evict_ready %s", evict_log.size(),
-             pattern_name(alternate));
-    check_spacing(evict_log_cycle, 32, alternate ? 2 : 1, "eviction port");
+    $display("port spare: %0d evictions of %0d banks after a release with evict_ready %s",
+             evict_log.size(), banks.size(), pattern_name(alternate));
+    check_spacing(evict_log_cycle, spaced, alternate ? 2 : 1, "eviction port");
 
     foreach (evict_log[i]) begin
       conn = evict_log[i][191:168];
@@ -159,8 +161,9 @@
     spare_events(conns, 1'b1);
     spare_events(conns, 1'b0);
     spare_pulses(conns);
-    spare_evictions(150, 1'b1);
-    spare_evictions(151, 1'b0);
+    spare_evictions(150, 1'b1, '{0, 1, 2, 3, 4, 5, 6, 7}, 32);
+    spare_evictions(151, 1'b0, '{0, 1, 2, 3, 4, 5, 6, 7}, 32);
+    spare_evictions(152, 1'b0, '{2, 6}, 16);
   endtask
 
   // Core resets that meet both ports held low with their spares full, and then with both readies
