@@ -78,7 +78,7 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.sum
 	LEVEL=$(1) $(OPENROAD) flow/pdn.tcl 2>&1 | tee build/$(1)/3_pdn.log
 
 build/$(1)/4_1_global.sum: FORCE build/$(1)/3_pdn.odb $(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
-		flow/settings/$(1)/place.tcl constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
+		flow/settings/$(1)/place.tcl constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1)) $(GLOBAL_SCRIPTS_$(1))
 	$$(checksum)
 
 build/$(1)/4_1_global.odb: build/$(1)/4_1_global.sum
@@ -118,6 +118,7 @@ sack_bank-views: $(BLOCK_VIEWS_sack_cache)
 
 # Scripts that a level's placement, clock tree and global-route stages source
 # besides their own
+GLOBAL_SCRIPTS_sack_cache := flow/port_seeds.tcl
 PLACE_SCRIPTS_sack_cache := flow/column_buffers.tcl flow/channel_logic.tcl flow/scan_top.tcl
 CTS_SCRIPTS_sack_cache := flow/clock_strays.tcl
 GRT_SCRIPTS_sack_cache := flow/lib/grt_repair.tcl

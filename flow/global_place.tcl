@@ -6,7 +6,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use]
 
 # Placement
+# Levels that set seed_groups hold those registers in boxes of their own
+# while the placer runs (port_seeds.tcl).
+if {[info exists seed_groups]} {
+    source flow/port_seeds.tcl
+}
 global_placement -timing_driven -routability_driven -density $place_density
+if {[info exists seeded]} {
+    foreach inst $seeded {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Scan chains
 source flow/scan_stitch.tcl

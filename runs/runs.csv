@@ -33,3 +33,5 @@ top_eco_one,sack_cache,timing ECO stage on top_fourth_run's routed database and 
 top_eco_two,sack_cache,sign-off after the timing ECO stage (SIGNOFF OPEN),-51.9,-1436,-32.8,not run (incremental),0 router markers; DRC passes,167264
 bank_rebuild,sack_bank,sign-off (rebuilt from an empty build folder at commit 531e0ca; SIGNOFF OPEN),-56.3,-6016,-15.0,0 after 5 extra passes,0 router markers; DRC and LVS pass,9038
 bank_scan_groups,sack_bank,sign-off (scan chains grouped by clock net; record check failed on moved figures),-52.5,-4985,-4.8,0 after 4 extra passes,0 router markers; DRC and LVS pass,8748
+top_evict_trials 1,sack_cache,global route (eviction stage; port entries left to the placer),-348.2,-5181,-72.7,0 after 23 extra passes,not run,not measured
+top_evict_trials 4,sack_cache,clock tree (eviction stage; port entries held in the north strip),-312.8 (scan enable; flow only),-2847,-72.5,first pass 2687,not run,not measured

@@ -5,6 +5,16 @@ set clock_layers M4-M7
 set place_density 0.60
 set repair_passes 10
 
+# Eviction port registers held in place during global placement
+# (port_seeds.tcl): the port's entries and valid flag in the north strip over
+# the eviction pins. Without it the placer pulled them into the spine toward
+# the centre merge's staged entries (run top_evict_trials).
+set seed_north_pins {evict_data* evict_valid evict_ready}
+set seed_groups {
+    u_evict_port.g_spare.* north
+    evict_valid_reg north
+}
+
 # Port buffers (see the placement stage)
 set port_buffer BUFx4_ASAP7_75t_R
 
