@@ -95,6 +95,17 @@ foreach {pattern box_name} $seed_groups {
         set line [expr {$index / $columns}]
         set x [expr {$x0 + round(($column + 0.5) * $width / $columns)}]
         set y [expr {$y0 + round(($line + 0.5) * $height / $lines)}]
+
+        # A register of a port word (seed_words) stands over the pin of its
+        # bit, each word a row pair lower, so the port's select is local.
+        if {[info exists seed_words] && [regexp [lindex $seed_words 0] [$inst getName] -> number]} {
+            lassign $seed_words -> bus bits
+            set bit [expr {$number % $bits}]
+            set word [expr {$number / $bits}]
+            set pin_box [[lindex [[$block findBTerm "$bus\[$bit\]"] getBPins] 0] getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {$y1 - (2 * $word + $bit % 2 + 1) * $row_height}]
+        }
         lassign [seed_snap $x $y] x y
         $inst setOrient [dict get $row_orients $y]
         $inst setLocation $x $y

@@ -35,3 +35,4 @@ bank_rebuild,sack_bank,sign-off (rebuilt from an empty build folder at commit 53
 bank_scan_groups,sack_bank,sign-off (scan chains grouped by clock net; record check failed on moved figures),-52.5,-4985,-4.8,0 after 4 extra passes,0 router markers; DRC and LVS pass,8748
 top_evict_trials 1,sack_cache,global route (eviction stage; port entries left to the placer),-348.2,-5181,-72.7,0 after 23 extra passes,not run,not measured
 top_evict_trials 4,sack_cache,clock tree (eviction stage; port entries held in the north strip),-312.8 (scan enable; flow only),-2847,-72.5,first pass 2687,not run,not measured
+top_evict_trials 5,sack_cache,clock tree (eviction stage; port entries over their pins in the north strip),-312.7 (scan enable; flow only),-4057,-70.1,first pass 1352,not run,not measured

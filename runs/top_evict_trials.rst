@@ -4,10 +4,11 @@ Top: trials of the eviction port's stage to the clock tree
 The RTL of commit 72d125d (the centre merge stores every column's word
 before its round robin) was built from synthesis on the partition of run
 ``bank_scan_groups`` in the main checkout, on 8 threads beside run
-``full_signoff_one``, four times. Each trial was judged at the clock tree
+``full_signoff_one``, five times. Each trial was judged at the clock tree
 by the eviction paths on placement estimates and by the first global-route
 pass (``scripts/first_pass_congestion.tcl``, no extra passes), against the
-same figures of run ``full_signoff_one`` on the RTL before the stage.
+same figures of run ``full_signoff_one`` on the RTL before the stage. Trial
+1 was built in the same way to global route.
 
 Trials
 ------
@@ -34,6 +35,10 @@ Trials
    * - 4
      - port entries and ``evict_valid_reg`` held in the north strip only, staged entries by the placer (x 115 to 420 um)
      - 2,687 on 2,329 gcells
+     - output paths 52 ps worse than before the stage
+   * - 5
+     - as 4, with each of the port's entry registers over the pin of its bit of ``evict_data`` (``seed_words``)
+     - 1,352 on 1,039 gcells
      - kept (commit of this record)
 
 Held on a grid in name order, the staged entries put the eight words that
@@ -42,28 +47,34 @@ crossed it, so the held box made the congestion instead of relieving it.
 With only the port's registers held, the first pass overflows 2,687
 against 1,097 on the RTL before the stage.
 
-Trial 4 on placement estimates (openroad ``report_checks`` on each
+Trials 4 and 5 on placement estimates (openroad ``report_checks`` on each
 ``5_cts.odb``), against run ``full_signoff_one``::
 
-    before: u_evict_port.g_spare.entry[208]_reg/D   0.45 (MET)   evict_data[190] 46.42 (MET)
-    trial 4: u_evict_port.g_spare.entry[173]_reg/D 16.13 (MET)   evict_data[60]  -6.23 (VIOLATED)
+    before:  u_evict_port.g_spare.entry[208]_reg/D   0.45 (MET)      evict_data[190] 46.42 (MET)
+    trial 4: u_evict_port.g_spare.entry[173]_reg/D  16.13 (MET)      evict_data[60]  -6.23 (VIOLATED)
+    trial 5: u_evict_port.g_spare.entry[202]_reg/D -27.76 (VIOLATED) evict_data[120] 27.96 (MET)
 
-The worst path into the port entries now starts at a staged skid buffer's
-count (``u_evict_port.g_input[1].u_skid.count[1]_reg``) and runs through
-the round robin, the select's buffer tree and about 250 ps of buffered wire
-to the north strip. Its capture clock arrives 73.7 ps before its launch
-clock, so the tree's balance of the north strip costs more than the wire.
-The output paths lost 52 ps because the port's entries are held in name
-order and not over their pins, so each output select gathers its two
-entries from across the strip.
+In trial 4 the port's entries stood on a grid in name order, so each output
+select gathered its two entries from across the strip, and the outputs lost
+52 ps. Over their own pins (trial 5) the outputs are back within 18 ps of
+before, and the first pass overflows 1,352. The worst path into the port
+entries now starts at a staged skid buffer's count
+(``u_evict_port.g_input[0].u_skid.count[0]_reg``) and runs through the
+round robin (AND2, OR4, AND5), the select's buffer tree (188 ps on one
+buffered wire) and the select to the north strip, 712.6 ps in all. Its
+capture clock arrives at 706.9 ps and its launch clock at 823.4 ps, so the
+tree leaves the north strip's port entries 116.5 ps early at this stage,
+which costs more than the path lost. The timing ECO stage's clock advance
+put the same entries on the median in run ``top_eco_two``, and no trial
+went that far.
 
 Not run
 -------
 
 No trial went through global route with repair, detailed route or
 sign-off, so whether the stage closes the setup miss is still open. The
-next steps are the port entries held over their own pins and the north
-strip's clock balance against the staged entries.
+next step is the north strip's clock balance against the staged entries,
+at the clock tree rather than in the ECO stage.
 
 .. image:: images/top_evict_seed_trial_first_pass.png
 
@@ -72,4 +83,4 @@ around the box held at the foot of the centre channel.
 
 .. image:: images/top_evict_north_first_pass.png
 
-The first pass of trial 4.
+The first pass of trial 5.

@@ -14,6 +14,8 @@ set seed_groups {
     u_evict_port.g_spare.* north
     evict_valid_reg north
 }
+# The port's entry registers, by bit of evict_data (entry[N]: bit N mod 192)
+set seed_words {{^u_evict_port\.g_spare\.entry\\?\[([0-9]+)\\?\]_reg$} evict_data 192}
 
 # Port buffers (see the placement stage)
 set port_buffer BUFx4_ASAP7_75t_R
