@@ -3,7 +3,7 @@ Full sign-off run from an empty build folder
 
 ``make signoff`` ran once in a fresh clone of commit 0ccc27f with an empty
 build folder, on 8 threads (10 in detailed routing) and sign-off on 8 cores,
-from 18:02 to about 22:40. That commit's ``make signoff`` ran its steps one
+from 18:02 to 22:24 (4 hours 21 minutes of wall time). That commit's ``make signoff`` ran its steps one
 after the other: both levels to GDS, both whole sign-off runs, the own
 checks, then the NACK threshold ECO's partition and top and their two
 sign-off runs. It is the first time the whole target has run in one go.
@@ -45,7 +45,7 @@ Times
      - 21:42
    * - sign-off of the ECO partition, then of the ECO top
      - 21:42
-     - ECO_END
+     - 22:24
 
 Every figure of the partition and of the top's stages up to the detailed
 route equals runs ``bank_fifth_route`` and ``top_fourth_run``: the
@@ -117,9 +117,27 @@ The own checks:
 
 The top's scan flush passed in run ``top_eco_two`` on the same flow. Its
 build stopped here on a sub-make of Verilator's hierarchical build with no
-other message in the log; SCAN_RERUN
+other message in the log. Run again alone on the same netlists
+(``make scan-flush-sack_cache`` in the same clone after the run), it built
+and passed::
+
+    scan flush: PASS after 8190 shift cycles
+    scan flush sack_cache: PASS
+
+So the build fails now and then while other work loads the machine, and the
+cause inside Verilator's hierarchical build was not found.
 
 NACK threshold ECO
 ------------------
 
-ECO_RESULTS
+The ECO routed 37 cells into the frozen partition, 0.12% of its 31,588
+instances against the 3% bound, and the top was timed and streamed again on
+the ECO partition's views::
+
+    SIGNOFF OPEN sack_bank_eco (not signed off): 28 passed; open: slack; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sack_cache_eco (not signed off): 27 passed; failed: record; open: slack, levels; not applicable: lock, antenna, rebuilt, faults
+
+The ECO top's frozen check now passes against the frozen top's DEF (commit
+bf648c8). Its record check failed because ``runs/signoff.csv`` had no row
+for the configuration yet, since its only earlier run had ended SIGNOFF
+FAIL. ECO_RECORD

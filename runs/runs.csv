@@ -36,3 +36,6 @@ bank_scan_groups,sack_bank,sign-off (scan chains grouped by clock net; record ch
 top_evict_trials 1,sack_cache,global route (eviction stage; port entries left to the placer),-348.2,-5181,-72.7,0 after 23 extra passes,not run,not measured
 top_evict_trials 4,sack_cache,clock tree (eviction stage; port entries held in the north strip),-312.8 (scan enable; flow only),-2847,-72.5,first pass 2687,not run,not measured
 top_evict_trials 5,sack_cache,clock tree (eviction stage; port entries over their pins in the north strip),-312.7 (scan enable; flow only),-4057,-70.1,first pass 1352,not run,not measured
+full_signoff_one sack_bank,sack_bank,make signoff from an empty build folder at commit 0ccc27f (SIGNOFF OPEN),-56.3,-6016,-15.0,0 after 4 extra passes,0 router markers; DRC and LVS pass,9038
+full_signoff_one sack_cache,sack_cache,make signoff from an empty build folder at commit 0ccc27f (SIGNOFF OPEN),-36.2,-671,-33.6,0 after 4 extra passes (first pass 1097),0 router markers; DRC and LVS pass,167264
+full_signoff_one sack_bank_eco,sack_bank,NACK ECO in the same make signoff (SIGNOFF OPEN),-56.4,-6026,-15.0,not run (incremental),0 router markers; DRC and LVS pass,15648
