@@ -459,8 +459,8 @@ already exercises the case.
        gate's enable; staged entry to port entry; the port's accept down to
        the skid pointers and the valid flags up to the port entries' gates).
      - moderate
-     - open: the next top run reads where the placer puts the staged entries and times each hop; a placement region at the foot of the centre channel is the remedy if they drift
-     - the next top run (placement and global route)
+     - open: in run ``top_evict_trials`` the staged entries held in a box at the foot of the centre channel made the first global-route pass overflow 22,107 (48 um wide) and 43,744 (144 um), so they are left to the placer (x 115 to 420 um), and the port's entries are held over their pins in the north strip (first pass 1,352). On estimates the hop into the port entries misses 27.8 ps, set mostly by 116.5 ps of clock skew, and the paths into the staged entries meet setup with 190 ps or more; the port entries' gate enables were not read.
+     - run ``top_evict_trials`` (clock tree only); no routed top yet
    * - T15
      - The plan gives the 51.9 ps miss on 86 endpoints in run ``top_eco_two``
        and the remedy, but no run after the stage, so no figure shows that the

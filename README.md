@@ -11,7 +11,7 @@ partition (`sack_bank`, four SRAMs each) around the shared top logic
 
 ![Routed top](doc/images/sack_cache_route.png)
 
-The routed top (`sack_cache`, run `top_eco_two`): two rows of four
+The routed top (`sack_cache`, run `full_signoff_one`): two rows of four
 partitions face each other across the 42 um spine, which holds the shared
 logic and most of its wiring. Arrivals and events enter at the spine's west
 end, the fill and eviction ports lie on the north edge, and the AHB-Lite
@@ -21,11 +21,12 @@ spine through the channels beside partitions 1 and 2 (and 5 and 6).
 ## Targets and results
 
 The figures come from one `make signoff` in a fresh clone of commit
-0ccc27f with an empty build folder (run `full_signoff_one`, 18:02 to about
-22:40 on 8 threads): both levels to GDS, their whole `signoff run`s, the
+0ccc27f with an empty build folder (run `full_signoff_one`, 4 hours 21
+minutes on 8 threads): both levels to GDS, their whole `signoff run`s, the
 project's own checks, and the NACK threshold ECO's partition and top with
-their two sign-off runs. Every level ends SIGNOFF OPEN, so nothing is
-signed off. The records of all runs are in `runs/`. Testbench, mutant and
+their two sign-off runs. Both levels and the ECO partition end
+SIGNOFF OPEN and the ECO top SIGNOFF FAIL (see below), so nothing is signed
+off. The records of all runs are in `runs/`. Testbench, mutant and
 coverage figures come from the same run's bench. Timing rests on the SRAMs'
 typical-only view with a 10% derate, so every path through an SRAM is an
 estimate.
