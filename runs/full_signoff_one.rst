@@ -140,4 +140,8 @@ the ECO partition's views::
 The ECO top's frozen check now passes against the frozen top's DEF (commit
 bf648c8). Its record check failed because ``runs/signoff.csv`` had no row
 for the configuration yet, since its only earlier run had ended SIGNOFF
-FAIL. ECO_RECORD
+FAIL. Run again on the same databases with ``signoff run
+signoff/sack_cache_eco.toml --record`` after the run, it wrote its 17
+figures to ``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN sack_cache_eco (not signed off): 27 passed; open: slack, levels; not applicable: lock, antenna, rebuilt, faults, record

@@ -48,3 +48,20 @@ sack_cache,setup_slack_ns,-0.05186
 sack_cache,synth_cells,29375
 sack_cache,timed_endpoints,43806
 sack_cache,wire_length_um,621489
+sack_cache_eco,bench_arrival_rate_pct,100
+sack_cache_eco,bench_cycles,15763
+sack_cache_eco,bench_idle_eviction_cycles,9
+sack_cache_eco,bench_idle_latency_cycles,12
+sack_cache_eco,cell_area_um2,6479.16
+sack_cache_eco,core_area_um2,165457
+sack_cache_eco,die_area_um2,167265
+sack_cache_eco,excepted_endpoints,340
+sack_cache_eco,exceptions,15
+sack_cache_eco,hold_slack_ns,-0.033559
+sack_cache_eco,max_delays_ns,2.84
+sack_cache_eco,period_ns,0.84
+sack_cache_eco,power_mw,241.607
+sack_cache_eco,setup_slack_ns,-0.036153
+sack_cache_eco,synth_cells,29375
+sack_cache_eco,timed_endpoints,43870
+sack_cache_eco,wire_length_um,621485

@@ -69,7 +69,9 @@ IR among them), with slack open on the frozen partition's listed misses
 run: 27 checks pass, its frozen check among them now that it starts from
 the frozen top's DEF, slack and levels are open with the frozen top's
 figures, and its record check failed because no figures of it had been
-recorded yet. Run again with `--record` on the same databases, it ECO_README
+recorded yet. Run again on the same databases with `--record`, which wrote
+its 17 figures to `runs/signoff.csv`, it ends SIGNOFF OPEN with 27 checks
+passed and slack and levels open.
 
 ## What is closed and what is open
 
