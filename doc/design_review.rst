@@ -40,6 +40,16 @@ staged entries, and of the round robin's fairness found no word lost,
 reordered or starved, and it recomputed the 10-cycle eviction latency and
 the 776 flops and four gates.
 
+A fifth review read the centre merge's select registers as a plan, from the
+requirements and the changed section of the specification (top units and
+latency), with the top RTL read only to check them and no run reports or
+flow scripts, and T19 to T22 come from it. Its cases of the reset cycle and
+the one after, a port reset a cycle before the spine reset in mid-traffic,
+``evict_ready`` held low and alternating, one column alone and all four
+streaming, the inject input tied low, power-up and a scan load found no
+cycle where the registers differ from the combinational select they
+replace.
+
 The last column names the test or flow run that checks each fix. Bench runs are
 named by their plusarg, and ``make model`` runs the message model and the
 pipeline model. A fix counts as checked only once its run has passed, and the
@@ -493,4 +503,36 @@ already exercises the case.
        has one entry with a bypass in the RTL.
      - minor
      - The specification now gives two entries for a bank input and one with a bypass for the stream from the east.
+     - none (text)
+   * - T19
+     - The plan says that the flow keeps the eight equal copies of each
+       select register, but the RTL marks only the wires keep, and Yosys's
+       ``opt_merge`` skips only cells marked keep. Equivalence would still
+       pass with the copies merged, so their loss would be silent.
+     - moderate
+     - Synthesis marks the copies' flops keep and fails unless it finds 64 of them, before and after mapping (``keep_registers``); with 63 expected it failed. The top's synthesis kept 64.
+     - the top's synthesis (trial ``top_select_trial``)
+   * - T20
+     - The select registers load from the columns' valid flags, through the
+       next counts and a second round robin, with column 0's merge register
+       about 200 um from the centre, and the plan neither names this path
+       nor gives its timing; its sentence that the grant and select depend
+       only on the skid counts and the round-robin register is no longer
+       true of the select.
+     - moderate
+     - The specification names the path (columns' valid flags, the port's count through the take, the skid counts) and corrects the sentence. At global route the registers meet setup with 108 ps at SS on estimates.
+     - trial ``top_select_trial`` (global route only)
+   * - T21
+     - A bench that watches only the ports cannot test the claim that the
+       registers equal the combinational select, and the plan gave neither
+       the encoding nor when the rule starts to hold.
+     - moderate
+     - The specification states the rule (after every edge ``select_0`` equals ``grant & !read_pointer`` and ``select_1`` ``grant & read_pointer``), the reset they take and when they may differ. open: no bench assertion reads the registers; the bench checks them only through the words at the eviction port
+     - the bench's scoreboard of evicted words (indirect)
+   * - T22
+     - The paragraph before still said that no top of the stage had been
+       built, the 10-cycle figure named no run, and the gate and flop counts
+       left out the 64 new flops.
+     - minor
+     - The specification names run ``full_signoff_two`` and the bench of the commit for the figure, and counts the 64 flops.
      - none (text)

@@ -122,7 +122,9 @@ second entries of the two port merges add two gates and 296 flops (96 and
 192 data bits, and a two-bit count and two pointers in each merge). The
 stage at the centre merge's inputs (see Top units and latency) gives each of
 its four skid buffers a second entry, which adds four gates and 776 flops
-(192 data bits and two pointers for each input).
+(192 data bits and two pointers for each input) The centre merge's select registers
+(see Top units and latency) add 64 flops on the free tree, two for each of
+eight slices of each of the four inputs.
 
 Top units and latency
 ---------------------
@@ -208,8 +210,9 @@ take the same time.
 
 Unlike the other merges, the centre merge has no bypass on its inputs. A
 word from a column is always written into one of its skid buffer's two
-entries, and the round robin sees only stored words, so its grant and
-select depend only on the skid buffers' counts and the round-robin register.
+entries, and the round robin sees only stored words, so its grant depends
+only on the skid buffers' counts and the round-robin register (its select
+registers, below, also on the columns' valid flags and the port's count).
 The port's word count, ``evict_valid`` and the port entries' gate enables
 also depend on ``evict_ready`` and the port's own registers, as before. The skid buffer registers its ready high while an
 entry is free. The column's merge sees that ready directly and sends at most
@@ -228,8 +231,39 @@ buffering, to the north strip. The grant, and with it the port's word count
 and ``evict_valid``, also depended on the columns' valid flags through the
 bypass, and sizing alone could not shorten these paths. Before the stage the
 same bench run measured 9 cycles, so evictions now take one cycle more from
-every bank. No top layout of this RTL has been built yet, so whether
-the port entries now meet setup, and where the worst path moves, is open.
+every bank. The first top built on the stage (run ``full_signoff_two``)
+still missed setup into the port entries, through the select described
+below.
+
+The centre merge's select lines come from registers. Each staged skid buffer
+holds, for each of eight slices of 24 bits of the word, a pair of registers,
+``select_0`` and ``select_1``, that select its first or its second entry.
+The rule: after every edge, each copy's ``select_0`` equals the buffer's
+``grant & !read_pointer`` and ``select_1`` its ``grant & read_pointer``,
+where ``grant`` is the round robin's combinational grant to that input.
+They reset on the spine's reset (``rst_n`` of the merge), as the counts,
+the read pointers and the round-robin register do, and not on the port's
+reset. At every edge they are loaded from the round robin computed on the
+skid buffers' next counts and the round-robin register's next value, and
+from the buffer's next read pointer. The inject input, tied low at the
+eviction port, still blocks the select in its own cycle. Between power-up
+and the first reset edge, and after a scan load until the next functional
+edge, the registers may differ from the rule, as every other register of
+the merge may.
+
+The grant itself still steers the take, the counts and the round-robin
+register. The select registers change no cycle of the port: on this RTL the
+bench's ``test=latency`` run measured 10 cycles (bench of the commit that
+adds them). They were added because the top of run ``full_signoff_two``
+missed setup by 92.5 ps at SS at its global route, into the port entries
+from a skid buffer's count, through the round robin (54 ps) and the select
+lines' buffer tree to all 192 bits of each input (211 ps), and a wire to the
+north strip. The registers move that logic to a new path: from the columns'
+valid flags, the port's word count (through ``accept`` and the take) and the
+skid counts, through the next counts and a second round robin, to the 64
+select registers. Its setup at SS is open until a top is built on it.
+Synthesis would merge the eight equal copies, so the flow marks each copy's
+flop to be kept, and synthesis fails unless it finds all 64.
 
 The merges of columns 1 and 2 were added earlier, after flat timing in run
 ``top_first_signoff``, where the centre merge still took partitions 1, 2, 5

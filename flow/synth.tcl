@@ -27,6 +27,20 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Registers kept apart (levels that set keep_registers: pairs of a wire
+# pattern and the number of flops it names)
+# Synthesis merges equal registers. Copies made on purpose, such as the
+# eviction port's select registers, are marked keep on the flop, which
+# opt_merge then leaves alone. Each pattern must name exactly its number of
+# flops here and again after mapping.
+if {![info exists keep_registers]} {
+    set keep_registers {}
+}
+foreach {pattern count} $keep_registers {
+    select -assert-count $count w:$pattern {%ci1:+[Q]} c:* %i
+    setattr -set keep 1 w:$pattern {%ci1:+[Q]} c:* %i
+}
+
 # Generic synthesis, flat
 # Carry chains are mapped as Kogge-Stone trees, which ABC keeps shallower
 # than the default lookahead.
@@ -92,6 +106,11 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_[dict get $vt_tags $synth_vt] H \
     -locell TIELOx1_ASAP7_75t_[dict get $vt_tags $synth_vt] L
 insbuf -buf BUFx2_ASAP7_75t_[dict get $vt_tags $synth_vt] A Y
+
+# The kept registers, mapped and named after their wires
+foreach {pattern count} $keep_registers {
+    select -assert-count $count c:${pattern}_reg
+}
 
 # Reports
 tee -o $out/reports/synth_check.txt check -mapped

@@ -40,3 +40,4 @@ full_signoff_one sack_bank,sack_bank,make signoff from an empty build folder at 
 full_signoff_one sack_cache,sack_cache,make signoff from an empty build folder at commit 0ccc27f (SIGNOFF OPEN),-36.2,-671,-33.6,0 after 4 extra passes (first pass 1097),0 router markers; DRC and LVS pass,167264
 full_signoff_one sack_bank_eco,sack_bank,NACK ECO in the same make signoff (SIGNOFF OPEN),-56.4,-6026,-15.0,not run (incremental),0 router markers; DRC and LVS pass,15648
 full_signoff_one sack_cache_eco,sack_cache,NACK ECO top in the same make signoff (SIGNOFF FAIL on the missing record; OPEN when run again with --record),-36.2,-671,-33.6,not run (frozen layout),0 router markers; DRC and LVS pass,167264
+top_select_trial,sack_cache,global route (4-thread trial; select registers),-133.8,-270,-143.8,0 after 11 extra passes,not run,not measured

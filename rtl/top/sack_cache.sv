@@ -250,13 +250,17 @@ module sack_cache (
   // Centre merge, whose output register is the eviction port. Its chain
   // inputs are staged, because a column's word that went through the bypass
   // and the select into the port entries missed setup at SS (run
-  // top_eco_two), and evictions have no latency bound.
+  // top_eco_two), and evictions have no latency bound. Their select lines
+  // come from registers, eight copies along the word, since the staged
+  // top's select still missed by 92.5 ps at global route (run
+  // full_signoff_two).
   top_merge #(
     .WIDTH        (192),
     .BANK_INPUTS  (0),
     .CHAIN_INPUTS (4),
-    .OUTPUT_SPARE (1'b1),
-    .CHAIN_STAGE  (1'b1)
+    .OUTPUT_SPARE  (1'b1),
+    .CHAIN_STAGE   (1'b1),
+    .SELECT_COPIES (8)
   ) u_evict_port (
     .clk          (clk),
     .rst_n        (spine_rst_n),

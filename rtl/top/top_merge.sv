@@ -7,13 +7,16 @@
 // carries the RESET event once after each reset, into an empty output
 // register. A merge that drives a top port (OUTPUT_SPARE) holds two words and
 // shows the older one through a select, so that the port's ready reaches only
-// registers.
+// registers. With SELECT_COPIES, staged inputs take their select lines from
+// registers loaded with the grant of the next cycle, in that many copies
+// along the word.
 module top_merge #(
   parameter int WIDTH = 96,
   parameter int BANK_INPUTS = 2,
   parameter int CHAIN_INPUTS = 1,
   parameter bit OUTPUT_SPARE = 1'b0,
   parameter bit CHAIN_STAGE = 1'b0,
+  parameter int SELECT_COPIES = 0,
   localparam int INPUTS = BANK_INPUTS + CHAIN_INPUTS
 ) (
   input  logic                         clk,
@@ -31,6 +34,8 @@ module top_merge #(
 );
 
   logic [INPUTS-1:0]            cand_valid;
+  logic [INPUTS-1:0]            cand_valid_next;
+  logic [INPUTS-1:0]            grant_next;
   logic [INPUTS-1:0][WIDTH-1:0] selected;
   logic [INPUTS-1:0]            take;
   logic [INPUTS-1:0]            grant;
@@ -39,44 +44,60 @@ module top_merge #(
   logic                         inject_taken;
   logic                         word_taken;
 
+  // Registered select lines serve only staged inputs, whose candidates are
+  // known from registers one cycle ahead.
+  if (SELECT_COPIES > 0 && (BANK_INPUTS != 0 || !CHAIN_STAGE)) begin : g_bad_select
+    $error("top_merge: SELECT_COPIES needs CHAIN_STAGE and no bank inputs");
+  end
+
   // Input buffers
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
     top_skid #(
       .WIDTH          (WIDTH),
       .PIN_REGISTERED (i < BANK_INPUTS),
-      .STAGED         (CHAIN_STAGE && i >= BANK_INPUTS)
+      .STAGED         (CHAIN_STAGE && i >= BANK_INPUTS),
+      .SELECT_COPIES  (SELECT_COPIES)
     ) u_skid (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .in_valid   (in_valid[i]),
-      .in_data    (in_data[i]),
-      .in_ready   (in_ready[i]),
-      .cand_valid (cand_valid[i]),
-      .grant      (grant[i] & !inject_valid),
-      .take       (take[i]),
-      .selected   (selected[i])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .in_valid        (in_valid[i]),
+      .in_data         (in_data[i]),
+      .in_ready        (in_ready[i]),
+      .cand_valid      (cand_valid[i]),
+      .cand_valid_next (cand_valid_next[i]),
+      .grant           (grant[i] & !inject_valid),
+      .grant_next      (grant_next[i]),
+      .select_block    (inject_valid),
+      .take            (take[i]),
+      .selected        (selected[i])
     );
   end
 
   // Round-robin arbiter
-  logic [INPUTS-1:0] after_last;
-  logic [INPUTS-1:0] masked;
-  logic [INPUTS-1:0] pick_from;
-  logic [INPUTS-1:0] after_grant;
-
-  assign masked = cand_valid & after_last;
-  assign pick_from = masked != '0 ? masked : cand_valid;
-
-  always_comb begin
-    grant = '0;
+  // The first candidate after the last grant, or else the first candidate.
+  function automatic logic [INPUTS-1:0] round_robin(input logic [INPUTS-1:0] candidates,
+                                                    input logic [INPUTS-1:0] after);
+    logic [INPUTS-1:0] masked;
+    logic [INPUTS-1:0] pick_from;
+    logic [INPUTS-1:0] picked;
+    masked = candidates & after;
+    pick_from = masked != '0 ? masked : candidates;
+    picked = '0;
     for (int i = INPUTS - 1; i >= 0; i--) begin
       if (pick_from[i]) begin
-        grant = '0;
-        grant[i] = 1'b1;
+        picked = '0;
+        picked[i] = 1'b1;
       end
     end
-  end
+    return picked;
+  endfunction
+
+  logic [INPUTS-1:0] after_last;
+  logic [INPUTS-1:0] after_last_next;
+  logic [INPUTS-1:0] after_grant;
+
+  assign grant = round_robin(cand_valid, after_last);
 
   always_comb begin
     after_grant = '0;
@@ -93,13 +114,19 @@ module top_merge #(
   assign word_taken = inject_taken | advance;
   assign take = advance ? grant : '0;
 
+  assign after_last_next = advance ? after_grant : after_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_last <= '0;
-    end else if (advance) begin
-      after_last <= after_grant;
+    end else begin
+      after_last <= after_last_next;
     end
   end
+
+  // The grant of the next cycle, for the staged inputs' select registers
+  // (unused without SELECT_COPIES)
+  assign grant_next = round_robin(cand_valid_next, after_last_next);
 
   // Output
   logic             out_valid_next;

@@ -2,7 +2,8 @@
 module top_skid #(
   parameter int WIDTH = 96,
   parameter bit PIN_REGISTERED = 1'b1,
-  parameter bit STAGED = 1'b0
+  parameter bit STAGED = 1'b0,
+  parameter int SELECT_COPIES = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,7 +12,10 @@ module top_skid #(
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
   output logic             cand_valid,
+  output logic             cand_valid_next,
   input  logic             grant,
+  input  logic             grant_next,
+  input  logic             select_block,
   input  logic             take,
   output logic [WIDTH-1:0] selected
 );
@@ -58,11 +62,13 @@ module top_skid #(
   generate
     if (STAGED) begin : g_staged
       assign cand_valid = stored;
+      assign cand_valid_next = count_next != 2'd0;
       assign pop = take;
       assign push = arriving;
       assign ready_next = count_next != 2'd2;
     end else begin : g_bypass
       assign cand_valid = stored | arriving;
+      assign cand_valid_next = 1'b0;
       assign pop = take & stored;
       assign push = arriving & (stored | !take);
       assign ready_next = count_next == 2'd0;
@@ -118,7 +124,40 @@ module top_skid #(
         assign entry[i] = word;
       end
 
-      if (STAGED) begin : g_stored
+      if (STAGED && SELECT_COPIES > 0) begin : g_registered
+        // The select lines come from registers, one pair for each slice of
+        // the word, loaded with the grant and read pointer that the merge
+        // and this buffer will hold after the edge. They equal the
+        // combinational select of g_stored in every cycle after a reset.
+        // Each pair drives one slice, so that no select line fans out to the
+        // whole word (run full_signoff_two: -92.5 ps at SS at global route
+        // into the eviction port's entries, 211 ps of it in the select's
+        // buffer tree).
+        localparam int SLICE = (WIDTH + SELECT_COPIES - 1) / SELECT_COPIES;
+        logic read_pointer_next;
+
+        assign read_pointer_next = read_pointer ^ pop;
+
+        for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_copy
+          localparam int LOW = c * SLICE;
+          localparam int HIGH = (LOW + SLICE < WIDTH ? LOW + SLICE : WIDTH) - 1;
+          (* keep *) logic select_0;
+          (* keep *) logic select_1;
+
+          always_ff @(posedge clk) begin
+            if (!rst_n) begin
+              select_0 <= 1'b0;
+              select_1 <= 1'b0;
+            end else begin
+              select_0 <= grant_next & !read_pointer_next;
+              select_1 <= grant_next & read_pointer_next;
+            end
+          end
+
+          assign selected[HIGH:LOW] = (entry[0][HIGH:LOW] & {(HIGH-LOW+1){select_0 & !select_block}})
+                                    | (entry[1][HIGH:LOW] & {(HIGH-LOW+1){select_1 & !select_block}});
+        end
+      end else if (STAGED) begin : g_stored
         assign selected = (entry[0] & {WIDTH{grant & !read_pointer}})
                         | (entry[1] & {WIDTH{grant & read_pointer}});
       end else begin : g_passed
