@@ -128,7 +128,7 @@ $(foreach level,sack_bank sack_cache,$(eval $(call level_rules,$(level))))
 # Clock tree, routing and final stages of one level
 # $(1): level
 define route_rules
-build/$(1)/5_cts.sum: FORCE build/$(1)/4_place.odb $(COMMON) flow/cts.tcl flow/balance_clock.tcl flow/lib/clock_cells.tcl \
+build/$(1)/5_cts.sum: FORCE build/$(1)/4_place.odb $(COMMON) flow/cts.tcl flow/balance_clock.tcl flow/lib/clock_cells.tcl flow/lib/hold_finish.tcl \
 		flow/settings/$(1)/place.tcl flow/settings/$(1)/cts.tcl constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1)) \
 		$(CTS_SCRIPTS_$(1))
 	$$(checksum)
@@ -150,7 +150,7 @@ build/$(1)/7_route.sum: FORCE build/$(1)/6_grt.odb $(COMMON) flow/detail_route.t
 build/$(1)/7_route.odb: build/$(1)/7_route.sum
 	LEVEL=$(1) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee build/$(1)/7_route.log
 
-build/$(1)/7_eco.sum: FORCE build/$(1)/7_route.odb $(COMMON) flow/eco.tcl flow/lib/clock_cells.tcl flow/lib/clock_advance.tcl \
+build/$(1)/7_eco.sum: FORCE build/$(1)/7_route.odb $(COMMON) flow/eco.tcl flow/lib/clock_cells.tcl flow/lib/clock_advance.tcl flow/lib/hold_finish.tcl \
 		flow/settings/$(1)/place.tcl \
 		flow/settings/$(1)/cts.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/eco.tcl \
 		constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
@@ -158,6 +158,12 @@ build/$(1)/7_eco.sum: FORCE build/$(1)/7_route.odb $(COMMON) flow/eco.tcl flow/l
 
 build/$(1)/7_eco.odb: build/$(1)/7_eco.sum
 	LEVEL=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee build/$(1)/7_eco.log
+
+build/$(1)/7_retry.sum: FORCE build/$(1)/7_eco.odb $(COMMON) flow/route_retry.tcl flow/settings/$(1)/route.tcl
+	$$(checksum)
+
+build/$(1)/7_retry.odb: build/$(1)/7_retry.sum
+	LEVEL=$(1) $(OPENROAD) flow/route_retry.tcl 2>&1 | tee build/$(1)/7_retry.log
 
 build/$(1)/7_final.sum: FORCE $(FINAL_FROM_$(1)) $(COMMON) flow/final.tcl flow/settings/$(1)/route.tcl \
 		constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))
@@ -173,11 +179,12 @@ build/$(1)/$(1).gds: build/$(1)/7_final.def flow/stream_gds.py $(BLOCK_GDS_$(1))
 		--gds $(foreach t,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(t)_220121a.gds) \
 		--block-gds $(BLOCK_GDS_$(1)) --allow-empty 'fakeram_.*' --out $$@ 2>&1 | tee build/$(1)/gds.log
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-retry $(1)-final
 $(1)-cts: build/$(1)/5_cts.odb
 $(1)-grt: build/$(1)/6_grt.odb
 $(1)-route: build/$(1)/7_route.odb
 $(1)-eco: build/$(1)/7_eco.odb
+$(1)-retry: build/$(1)/7_retry.odb
 $(1)-final: build/$(1)/7_final.odb build/$(1)/$(1).gds
 endef
 
@@ -185,10 +192,14 @@ endef
 # The top's hold repair at global route works on placement estimates, and
 # in run top_third_trial it still left the fill inputs 42.9 ps short at FF.
 # The partition's stage added 981 hold buffers in run bank_fifth_route and
-# its detailed route stopped at 607 markers, so the partition is finished
-# from its routed database until its hold misses are fewer.
-ECO_LEVELS := sack_cache
-$(foreach level,sack_bank sack_cache,$(eval FINAL_FROM_$(level) := build/$(level)/$(if $(filter $(level),$(ECO_LEVELS)),7_eco,7_route).odb))
+# its detailed route stopped at 607 markers. With the scan chains grouped by
+# clock (run bank_scan_groups) it added 496 and ended at 221 markers, which
+# a route of the nets that they name cleared (run hold_finish), so the
+# partition has the stage too. The markers that the ECO stage's route
+# leaves are routed again in a stage of their own (route_retry.tcl), which
+# writes the database unchanged when there are none.
+ECO_LEVELS := sack_bank sack_cache
+$(foreach level,sack_bank sack_cache,$(eval FINAL_FROM_$(level) := build/$(level)/$(if $(filter $(level),$(ECO_LEVELS)),7_retry,7_route).odb))
 
 BLOCK_LEFS_sack_cache := build/sack_bank/sack_bank.lef
 BLOCK_GDS_sack_cache := build/sack_bank/sack_bank.gds

@@ -141,6 +141,9 @@ hold_clock_tree $block 1
 repair_timing -setup -setup_margin $setup_margin -max_passes $cts_repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_passes $cts_repair_passes \
     -max_buffer_percent $hold_buffer_percent
+# Endpoints that the repair leaves short of its margin (see hold_finish.tcl)
+source flow/lib/hold_finish.tcl
+hold_finish $hold_margin $cts_hold_finish_rounds $hold_finish_buffer
 hold_clock_tree $block 0
 detailed_placement
 check_placement -verbose

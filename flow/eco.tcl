@@ -117,6 +117,10 @@ if {[llength $test_controls]} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal \
     -max_buffer_percent $eco_hold_buffer_percent
+# Endpoints that the repair leaves short of its margin (see hold_finish.tcl),
+# on the extracted parasitics
+source flow/lib/hold_finish.tcl
+hold_finish $eco_hold_margin $eco_hold_finish_rounds $hold_finish_buffer 20 500 0
 # Hold of the asynchronous reset inputs as the scan shift mode times them
 # (levels that set eco_shift_hold_inputs, pairs of port and clock). The
 # functional constraints give these inputs no hold check, since they enter
@@ -135,6 +139,7 @@ if {[info exists eco_shift_hold_inputs]} {
     }
     repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal \
         -max_buffer_percent $eco_hold_buffer_percent
+    hold_finish $eco_hold_margin $eco_hold_finish_rounds $hold_finish_buffer 20 500 0
 }
 hold_clock_tree $block 0
 
@@ -281,6 +286,8 @@ for {set attempt 0} {1} {incr attempt} {
 foreach {net rule} $ndr_rules {
     $net setNonDefaultRule $rule
 }
+# Markers that the route leaves are routed again in a session of its own
+# (flow/route_retry.tcl), which reads this database and the report.
 write_db $out/7_eco.odb
 
 # Timing on the routed ECO

@@ -34,3 +34,8 @@ set clock_balance_quantile 0.9
 # Gates keep moving by their registers' mean: by their latest register, the
 # gates here would be clocked earlier, and their enables already bind.
 set clock_balance_ignore_dummies 1
+
+# Hold endpoints that the resizer leaves short of its margin get a buffer
+# each from insert_buffer (see hold_finish.tcl), up to four rounds here.
+set cts_hold_finish_rounds 4
+set hold_finish_buffer BUFx2_ASAP7_75t_R

@@ -38,3 +38,10 @@ set clock_balance_quantile 0.9
 # 654-716 ps (slow corner, placement estimates).
 set clock_balance_gate_latest 1
 set clock_balance_ignore_dummies 1
+
+# Hold endpoints that the resizer leaves short of its margin (see
+# hold_finish.tcl) are left at the clock tree: the arrival inputs' setup
+# slack on placement estimates is wider than after the route, where it is
+# about 23 ps (run top_eco_two), so their buffers go in at the ECO stage.
+set cts_hold_finish_rounds 0
+set hold_finish_buffer BUFx2_ASAP7_75t_R
