@@ -44,8 +44,9 @@ Trial
 The top was built from synthesis to global route in a separate checkout on
 4 threads (the flow pins 8), on the partition views of run
 ``full_signoff_two``, with the flow changes of the same day (hold finish,
-route retry). Placement at 4 threads need not equal placement at 8, so the
-differences below are not all the change's.
+route retry). Its global placement, run again on 8 threads as the flow
+pins, wrote a database equal byte for byte to the one of 4 threads, so the
+placement differences below come from the RTL change, not the thread count.
 
 .. list-table::
    :header-rows: 1
@@ -79,12 +80,15 @@ The eviction paths meet setup with about 100 ps at global route. The fill
 port's wait register moved: its clock gate ``u_fill.u_wait_gate`` stood at
 x 251.5, y 246.2 um (in the centre channel) instead of x 191.2, y 182.8 um
 beside its registers, and some of its 192 registers were placed up to the
-north strip (y up to 323.7 um against 178.7 to 194.4). The gate is then
+north strip (y up to 323.7 um against 178.7 to 194.4); the spread is there
+already after global placement (y up to 323.9 um, against 203.2 um in run
+``full_signoff_two``), with the gate still in the spine (x 215.5, y 170.3
+um), so the gate moved in a later stage. The gate is then
 clocked 488 ps at SS against its launch registers' 842 ps, and its enable
 from the fill port's compare misses by 72.9 ps on estimates. The
 ``u_evict_port.g_spare.count`` misses (-26 ps) start at ``test_mode``,
 which the flow's constraints leave free and sign-off's modes hold.
 
-Not run: detailed route, the ECO stages and sign-off of this RTL; a trial at
-8 threads, which would tell the change's effect on the fill port's
-placement from the thread count's.
+Not run: the stages after global route and sign-off of this RTL. The fill
+port's wait register needs holding in the spine, or a reason why the placer
+pulls it north, before the next full run.
