@@ -476,8 +476,8 @@ already exercises the case.
        and the remedy, but no run after the stage, so no figure shows that the
        eviction port entries now meet setup or where the worst path moved.
      - minor
-     - The specification says that no top layout of this RTL has been built yet and that the outcome is open.
-     - the next top run
+     - Run ``full_signoff_two`` built and signed off the stage: the port entries missed setup by 135.8 ps at SS, through the round robin and the select lines' buffer tree, and the specification now says so; the select registers of T19 to T22 followed.
+     - run ``full_signoff_two``
    * - T16
      - By the plan's own figures the spine now has at least 10,193 flops, 85%
        of the 12,000-cell estimate for the top's own logic before any gate is
@@ -486,8 +486,8 @@ already exercises the case.
        spine's busiest cut, more than the 504 um2 where the centre channel
        meets the spine.
      - minor
-     - open: the synthesized cells and flops of the next top run are given against the estimate, with the cause of the excess; the design is neither padded nor cut
-     - the next top run (synthesis)
+     - open: run ``full_signoff_two`` synthesized 28,178 cells for the top (the partitions excluded) against the estimate of 12,000, the excess mostly in the skid buffers of the eviction and event paths and the two-entry port merges (README); the design is neither padded nor cut
+     - run ``full_signoff_two`` (synthesis)
    * - T17
      - A verifier takes literally the statement that the grant, the select,
        the port's word count and ``evict_valid`` depend only on registers

@@ -11,7 +11,7 @@ partition (`sack_bank`, four SRAMs each) around the shared top logic
 
 ![Routed top](doc/images/sack_cache_route.png)
 
-The routed top (`sack_cache`, run `full_signoff_one`): two rows of four
+The routed top (`sack_cache`, run `full_signoff_one`; run `full_signoff_two`'s is in its run record): two rows of four
 partitions face each other across the 42 um spine, which holds the shared
 logic and most of its wiring. Arrivals and events enter at the spine's west
 end, the fill and eviction ports lie on the north edge, and the AHB-Lite
@@ -20,58 +20,53 @@ spine through the channels beside partitions 1 and 2 (and 5 and 6).
 
 ## Targets and results
 
-The figures come from one `make signoff` in a fresh clone of commit
-0ccc27f with an empty build folder (run `full_signoff_one`, 4 hours 21
-minutes on 8 threads): both levels to GDS, their whole `signoff run`s, the
-project's own checks, and the NACK threshold ECO's partition and top with
-their two sign-off runs. Both levels and the ECO partition end
-SIGNOFF OPEN and the ECO top SIGNOFF FAIL (see below), so nothing is signed
-off. The records of all runs are in `runs/`. Testbench, mutant and
-coverage figures come from the same run's bench. Timing rests on the SRAMs'
+The figures come from one `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 8d7747c with an empty build folder (run
+`full_signoff_two`, 4 hours 22 minutes on 8 threads, beside scratch
+trials): both levels to GDS, their whole `signoff run`s, the project's own
+checks, and the NACK threshold ECO's partition and top with their two
+sign-off runs, the partition's side of it beside the top's flow. Both
+levels and both ECO configurations end SIGNOFF OPEN, so nothing is signed
+off. The records of all runs are in `runs/`. Testbench, mutant and coverage
+figures come from the same run's bench. Timing rests on the SRAMs'
 typical-only view with a 10% derate, so every path through an SRAM is an
 estimate.
 
-Later commits are not in these figures. Commit 1834264 groups the
-partition's scan chains by clock net (run `bank_scan_groups`, built to its
-own sign-off, which ended SIGNOFF FAIL only on its record check of the
-moved figures: setup -52.5 ps, hold -4.8 ps, 1,887 hold buffers). Commit
-72d125d stages the eviction port merge's inputs, and commits 9037ab7 and
-626f87c hold the eviction port's registers in the north strip; the top was
-built on them only to the clock tree (run `top_evict_trials`). Commit
-b17c15e runs the partition's sign-off, own checks and ECO beside the top's
-flow in `make signoff`, which has not run in that form yet.
+Later commits are not in these figures. Commit 8add08c takes the eviction
+port's select from registers (run `top_select_trial`, built to global
+route only), and commit 25893e6 adds a buffer at each hold endpoint that
+the resizer leaves, the partition's ECO stage and a route retry stage (run
+`hold_finish`, scratch sessions only). Where run `full_signoff_one` (commit
+0ccc27f, the RTL before the eviction stage) gave a better figure, the table
+gives it too.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -56.3 ps (253 endpoints), SRAM reads into B2 | -36.2 ps (49 endpoints), column 3's eviction merge into the spare eviction entries |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | -15.0 ps at FF (99 endpoints), scan inputs | -25.9 ps at FF in functional mode (100 endpoints), the arrival inputs; -33.6 ps at TT in shift mode at `rst_n` into the reset synchronizer |
-| hold buffers | (goal: a tenth of about 11,000 at the top) | 5,874 | 2,724 (1,694 at the clock tree, 768 at global route, 262 in the ECO stage) |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -52.5 ps (258 endpoints), SRAM reads into B2 | -135.8 ps (245 endpoints), the staged skid buffers' counts through the centre merge's select into the port entries (-36.2 ps in run `full_signoff_one`) |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | -4.8 ps at FF (59 endpoints), the fill inputs' pin registers | -39.6 ps at FF in functional mode (55 endpoints), the arrival inputs; -28.7 ps at TT in shift mode at `rst_n` into the reset synchronizer |
+| hold buffers | (goal: a tenth of about 11,000 at the top) | 1,887 | 4,958 (2,737 at the clock tree, 1,110 at global route, 1,111 in the ECO stage); 2,724 in run `full_signoff_one` |
 | sustained arrival rate | >= 98 per 100 cycles | 100.00 (bench `test=workload`) | |
 | arrival to event without contention | <= 13 cycles | 12 (bench `test=latency`) | |
-| cells | partition about 24,000, top's own about 12,000 | 21,497 synthesized | 29,375 synthesized |
+| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 28,178 synthesized |
 | outline | partition at most 15,700 um2, top at most 170,000 um2 | 117.558 x 133.110 um (15,648 um2), goal passes | 512.406 x 326.430 um (167,264 um2), goal passes |
-| first global-route pass | no overflow and no extra passes | 4 extra passes | 1,097 overflow on the clock tree's database; the stage's route needed 4 extra passes |
-| skew at the port registers | within 42 ps of the mean | | sign-off's port skew passes; the project's port window: 44 of 9,143 registers outside |
+| first global-route pass | no overflow and no extra passes | 4 extra passes in run `full_signoff_one` (not measured in this run) | 1,352 overflow on the clock tree's database; the stage's route needed 4 extra passes |
+| skew at the port registers | within 42 ps of the mean | | sign-off's port skew passes; the project's port window: 172 of 9,151 registers outside |
 | clock slew | 60 ps at TT | passes | passes |
 | slew | 320 ps | passes | passes |
-| static IR drop | 1.0% partition, 2.0% top | 0.60% | 1.74% |
-| routing, DRC, LVS | clean | clean | clean |
-| SLVT cells | at most 35% | 2.67% of 31,584 cells | 1.30% of 38,271 cells |
-| coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.68% of lines, 99.38% of branches of the whole bench |
+| static IR drop | 1.0% partition, 2.0% top | 0.60% (VSS) | 1.75% (VDD) |
+| routing, DRC, LVS | clean | clean | sign-off's routing, DRC and LVS pass; the ECO stage's route ended with 171 router markers, and sign-off's DRC read 344 of 1,716 windows |
+| SLVT cells | at most 35% | 3.12% of 27,599 cells | 3.32% of 39,676 cells |
+| coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.69% of lines, 99.39% of branches of the whole bench |
 
 NACK threshold ECO (`make eco-sack_bank`, `make eco-sack_cache`, run
-`full_signoff_one`): the change routes into the frozen partition with 37
-cells, 0.12% of its 31,588 instances against the 3% bound, and the top is
-timed and streamed again on the ECO partition's views. The ECO partition's
-sign-off ends SIGNOFF OPEN (28 checks pass, frozen, equivalence, power and
+`full_signoff_two`): the change routes into the frozen partition and
+changes 0.13% of its instances against the 3% bound, and the top is timed
+and streamed again on the ECO partition's views. The ECO partition's
+sign-off ends SIGNOFF OPEN (27 checks pass, frozen, equivalence, power and
 IR among them), with slack open on the frozen partition's listed misses
-(-56.4 ps setup, -15.0 ps hold). The ECO top's ends SIGNOFF FAIL in that
-run: 27 checks pass, its frozen check among them now that it starts from
-the frozen top's DEF, slack and levels are open with the frozen top's
-figures, and its record check failed because no figures of it had been
-recorded yet. Run again on the same databases with `--record`, which wrote
-its 17 figures to `runs/signoff.csv`, it ends SIGNOFF OPEN with 27 checks
-passed and slack and levels open.
+(-52.7 ps setup, -4.8 ps hold). The ECO top's ends SIGNOFF OPEN (27
+checks pass, its frozen check among them), with slack and levels open on
+the frozen top's figures.
 
 ## What is closed and what is open
 
@@ -85,9 +80,10 @@ and dbabfae (port merges with two entries read in turn, so that
 `evt_ready` and `evict_ready` reach only a pointer, a count and a valid
 flag) and 72d125d (the eviction port merge's inputs staged, so that its
 select starts beside the centre merge; evictions take 10 cycles instead of
-9). Each passed the bench, mutants and coverage. Sign-off's record check
-still holds the 9 cycles of eviction latency recorded before, so it
-fails on the current RTL until the next run with `--record`.
+9) and 8add08c (the centre merge's select taken from registers, eight
+copies along the word, with no cycle changed). Each passed the bench,
+mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds the
+figures of run `full_signoff_two`.
 
 Closed:
 
@@ -99,8 +95,14 @@ Closed:
   back, to the foot of the centre channel.
 * The whole RTL of both levels, at full size.
 * One `make signoff` from a fresh clone with an empty build folder runs
-  through, both levels, their own checks and the NACK ECO included (run
-  `full_signoff_one`), and repeats every earlier figure of the frozen flow.
+  through, both levels, their own checks and the NACK ECO included (runs
+  `full_signoff_one` and `full_signoff_two`, the second with the
+  partition's side beside the top's flow), and repeats the frozen flow's
+  figures where its inputs did not change.
+* A fifth review read the centre merge's select registers as a plan (T19
+  to T22); the flow now keeps the 64 copies and fails unless it finds them
+  (T19), and the specification states the rule and the new path (T20,
+  T21); a bench assertion on the registers is open (T21).
 * The testbench: sixteen sign-off bench items pass on the RTL, mutants pass
   with one survivor argued equivalent (`offset[13]`), and coverage is
   99.68% of lines and 99.38% of branches (`doc/verification.rst`). Bench,
@@ -148,61 +150,68 @@ Closed:
 
 Open:
 
-* The partition ends SIGNOFF OPEN in run `full_signoff_one`, with slack its
-  only open check: setup misses by 56.3 ps at SS on the meta SRAMs' reads
+* The partition ends SIGNOFF OPEN in run `full_signoff_two`, with slack its
+  only open check: setup misses by 52.5 ps at SS on the meta SRAMs' reads
   into B2, where the 5% derate reads the capture clock early and the launch
   late on two trees that part at the clock port (three well-founded
-  attempts have missed it), and hold by 15.0 ps at FF on scan inputs. With
-  the scan chains grouped by clock net (commit 1834264, run
-  `bank_scan_groups`) setup is -52.5 ps and hold -4.8 ps at FF, now on the
-  fill inputs' pin registers, and hold buffers fall from 5,874 to 1,887.
+  attempts have missed it), and hold by 4.8 ps at FF on the fill inputs'
+  pin registers.
 * The resizer's hold repair stops short of its margin on some endpoints
-  for a cause not found: the partition's SRAM write data and fill inputs
-  (-7.8 ps at the clock tree with 125 ps of setup slack, and the same with
-  100 passes or with `-allow_setup_violations`) and, in the top's ECO stage,
-  `rst_n` into the reset synchronizer in shift mode (-36.6 ps, two buffers
-  added). The stage's shift-mode repair of the reset inputs (commit
-  bf648c8) therefore did not close that miss.
-* The post-route hold ECO stage is not in the partition's flow: its
-  detailed route stopped on DRT-1231 in run `bank_fifth_route`, and the
-  targeted retry has not run on a partition since.
-* The top misses setup by 36.2 ps at SS on 49 endpoints, the spare
-  eviction entries fed from the columns' merge registers through the centre
-  merge's bypass and select. The stage of commit 72d125d removes the bypass
-  (reviewed as a plan, findings T14 to T18), and with the port's entries
-  held over their pins the first global-route pass overflows 1,352 and the
-  path into the entries misses 27.8 ps on placement estimates, because the
-  tree leaves the north strip 116.5 ps before the staged entries (run
-  `top_evict_trials`, to the clock tree only). Hold misses by 25.9 ps at FF
-  on the arrival inputs, whose port budget loses about 50 ps to the 5%
-  derate on some 480 ps of clock insertion at FF, since the budget's
-  reference register and the port registers share only the clock port, and
-  by 33.6 ps at TT in shift mode at `rst_n`.
-* The first global-route pass of the top still overflows (1,097 in run
-  `full_signoff_one`), mostly in the spine's top gcell row west of the
-  centre.
+  (`RSZ-0064`) for a cause not found: the partition's SRAM write data and
+  fill inputs at the clock tree, and `rst_n` in the top's shift-mode
+  repair. Commit 25893e6 puts a buffer at each endpoint that it leaves
+  (`flow/lib/hold_finish.tcl`), which took the partition's clock-tree
+  database from -7.8 to +10.0 ps, adds the ECO stage to the partition (hold
+  +9.5 ps, setup -48.6 ps in its own extraction) and routes the nets of
+  markers that the ECO stages' routes leave in a session of their own (221
+  to 0 on the partition) (run `hold_finish`, scratch sessions). No full run
+  and no sign-off has read that flow yet.
+* The top misses setup by 135.8 ps at SS on 245 endpoints in run
+  `full_signoff_two` (-36.2 ps in run `full_signoff_one`, before the
+  eviction stage): from the staged skid buffers' counts through the round
+  robin and the select lines' buffer tree to all 192 bits, and up to the
+  port entries in the north strip, which the tree clocks about 130 ps
+  before the staged entries. Commit 8add08c takes the select from
+  registers; at global route the port entries then meet setup by 105.9 ps
+  on estimates, but the fill port's wait registers move toward the north
+  strip and its gate's enable misses by 133.8 ps (run `top_select_trial`,
+  to global route only).
+* Hold misses by 39.6 ps at FF on the arrival inputs, whose port budget
+  loses about 50 ps to the 5% derate on some 480 ps of clock insertion at
+  FF, since the budget's reference register and the port registers share
+  only the clock port, and by 28.7 ps at TT in shift mode at `rst_n`. The
+  top took 4,958 hold buffers, against the goal of about 1,100.
+* The top's ECO stage ended its route with 171 router markers in run
+  `full_signoff_two`; sign-off's routing and DRC passed, its DRC on 344 of
+  the 1,716 windows. The route retry stage of commit 25893e6 is for these.
+* The first global-route pass of the top still overflows (1,352 in run
+  `full_signoff_two`, 1,097 in run `full_signoff_one`), mostly in the
+  spine's top gcell row west of the centre.
 * In shift mode, OpenSTA times no path into or out of the flops behind
   clock gates while `scan_en` is held at 1, so the project's flat shift-mode
   timing leaves those flops out.
 * The NACK threshold ECO is not signed off (see the paragraph above).
-  Release 1.0 is not made.
-* The project's own checks on the top in run `full_signoff_one`: SLVT
-  share, channels and the four-state reset pass. The port window fails (44
-  of 9,143 registers more than 42 ps from the mean of 816.8 ps at SS), and
-  flat timing fails in functional mode at SS (setup -53.7 ps on the
-  partition's SRAM reads, hold -5.0 ps), where the target stops. The scan
-  flush through every chain failed to build in that run (Verilator's
-  hierarchical build exited with 2 after linking its simulator, with no
-  other message) and passed when run again alone on the same netlists
-  (8,190 shift cycles), so its build is intermittent for a cause not found.
+  Release 1.0 is not made: run `full_signoff_two` regressed the top's
+  setup, so the release waits for a run on the changes above.
+* The project's own checks on the top in run `full_signoff_two`: SLVT
+  share, channels, the four-state reset and the scan flush through all
+  nine chains (8,287 shift cycles) pass. The port window fails (172 of
+  9,151 registers more than 42 ps from the mean of 832.0 ps at SS), and
+  flat timing fails in functional mode at SS (setup -135.8 ps, hold -3.0
+  ps), where the target stops. The scan flush failed to build once in run
+  `full_signoff_one` (Verilator's hierarchical build exited with 2 with no
+  other message) and built in this run, so its build is intermittent for a
+  cause not found.
 * The top's own logic is about two and a half times the planned 12,000
   cells, mostly in the skid buffers of the eviction and event paths and
-  the two-entry port merges, and the eviction stage adds 776 flops.
+  the two-entry port merges, and the eviction stage adds 776 flops and its
+  select registers 64.
 * A long in-order burst to one connection holds once every 128 arrivals
   (99.2% of the cycle rate), as the specification states.
-* One `make signoff` from an empty build folder takes about 4 hours 40
-  minutes on this machine (run `full_signoff_one`), so it fits a session
-  when started first thing.
+* One `make signoff` from an empty build folder takes about 4 hours 20
+  to 4 hours 40 minutes on this machine (runs `full_signoff_one` and
+  `full_signoff_two`), so it fits a session when started first thing; the
+  partition's ECO and route retry stages will add to it.
 
 ## Test command
 
