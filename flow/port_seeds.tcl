@@ -115,3 +115,41 @@ foreach {pattern box_name} $seed_groups {
     }
     puts "port seeds: $count instances of $pattern in the $box_name box ([format %.1f [expr {double($x0) / $dbu}]] to [format %.1f [expr {double($x1) / $dbu}]] um, [format %.1f [expr {double($y0) / $dbu}]] to [format %.1f [expr {double($y1) / $dbu}]] um)"
 }
+
+# Registers of a word held in the spine under the pins of their bits
+# (seed_spine_words: triples of a name pattern whose group is the bit
+# number, the bus, and its width). Each stands in one of the spine's four
+# top rows, by its bit, at the x of its pin. In two rows the 192 wait
+# registers filled them over the pins' span, and the global-route stage's
+# repair could not legalize a buffer there (DPL-0036). With the centre merge's select
+# registers (commit 8add08c) the placer put 31 of the fill port's 192 wait
+# registers in the north strip beside the port registers, the tree builder
+# moved their gate to its registers' centre in the centre channel, and the
+# gate's enable missed setup by 133.8 ps at global route (run
+# top_select_trial); in run full_signoff_two they stood in the spine.
+if {[info exists seed_spine_words]} {
+    foreach {pattern bus bits} $seed_spine_words {
+        set count 0
+        foreach inst [$block getInsts] {
+            if {![regexp $pattern [$inst getName] -> number]} continue
+            set bit [expr {$number % $bits}]
+            set bterm [$block findBTerm "$bus\[$bit\]"]
+            if {$bterm eq "NULL"} {
+                error "port seeds: no pin $bus\[$bit\] for [$inst getName]"
+            }
+            set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {$upper_bottom - $margin - ($bit % 4 + 1) * $row_height}]
+            lassign [seed_snap $x $y] x y
+            $inst setOrient [dict get $row_orients $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend seeded $inst
+            incr count
+        }
+        if {!$count} {
+            error "port seeds: no instance matches $pattern"
+        }
+        puts "port seeds: $count instances of $pattern in the spine under the pins of $bus"
+    }
+}

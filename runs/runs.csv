@@ -41,6 +41,7 @@ full_signoff_one sack_cache,sack_cache,make signoff from an empty build folder a
 full_signoff_one sack_bank_eco,sack_bank,NACK ECO in the same make signoff (SIGNOFF OPEN),-56.4,-6026,-15.0,not run (incremental),0 router markers; DRC and LVS pass,15648
 full_signoff_one sack_cache_eco,sack_cache,NACK ECO top in the same make signoff (SIGNOFF FAIL on the missing record; OPEN when run again with --record),-36.2,-671,-33.6,not run (frozen layout),0 router markers; DRC and LVS pass,167264
 top_select_trial,sack_cache,global route (4-thread trial; select registers),-133.8,-270,-143.8,0 after 11 extra passes,not run,not measured
+top_select_trial 3,sack_cache,global route (8-thread trial; select registers and fill wait registers held in the spine),-30.1,-167,-63.3,0 after 4 extra passes,not run,not measured
 hold_finish bank ECO stage,sack_bank,ECO stage and route retry on the routed partition of bank_scan_groups (scratch),-48.6,-3660,9.5,not run (incremental),0 router markers after the retry stage (221 before),not measured
 full_signoff_two sack_bank,sack_bank,make signoff from an empty build folder at commit 8d7747c (SIGNOFF OPEN),-52.5,-4972,-4.8,not measured,0 router markers; DRC and LVS pass,15648
 full_signoff_two sack_cache,sack_cache,make signoff from an empty build folder at commit 8d7747c (SIGNOFF OPEN),-135.8,-8774,-39.6,0 after 4 extra passes (first pass 1352),171 router markers after the ECO stage; sign-off DRC (344 of 1716 windows) and LVS pass,167264

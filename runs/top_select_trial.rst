@@ -89,6 +89,34 @@ from the fill port's compare misses by 72.9 ps on estimates. The
 ``u_evict_port.g_spare.count`` misses (-26 ps) start at ``test_mode``,
 which the flow's constraints leave free and sign-off's modes hold.
 
-Not run: the stages after global route and sign-off of this RTL. The fill
-port's wait register needs holding in the spine, or a reason why the placer
-pulls it north, before the next full run.
+The gate moves in the clock-tree stage in both runs (full_signoff_two: from
+x 238.7, y 177.9 to x 191.2, y 182.8 um; this trial: from x 215.5, y 170.4
+to x 251.5, y 246.8 um): the tree builder puts it at its registers' centre,
+which the 31 registers in the north strip pulled into the channel.
+
+Trials 2 and 3: the wait registers held in the spine
+----------------------------------------------------
+
+``flow/port_seeds.tcl`` now holds the registers named in
+``seed_spine_words`` in the spine's top rows, each at the x of the pin of
+its bit, while the global placer runs, and the top holds the fill port's
+192 wait registers so. Both trials ran from global placement on 8 threads
+in the same checkout.
+
+In trial 2 the registers stood in the spine's two top rows. They filled
+those rows over the pins' span, and the global-route stage's repair stopped
+on ``DPL-0036``: it could not legalize one buffer (``wire12013``).
+
+In trial 3 they stand in the four top rows, by bit. At global route::
+
+    wait registers: x 129.1 to 255.2 um, y 181.7 to 183.1 um; gate at x 192.2, y 175.8 um
+    setup (stage's own timing, SS): -30.1 ps at event_chain_data[115]_reg/D, u_fill.u_wait_gate/ENA -21.2 ps, then -8.4 ps
+    hold (FF): -63.3 ps at u_arrival.port_data[53]_reg/D (the arrival inputs, -60.3 ps in run full_signoff_two)
+    global route: 4 extra passes in each of its two routes, 692,228 and 706,181 um
+
+The port entries are no longer among the five worst endpoints. The worst
+setup at global route goes from -92.5 ps (run ``full_signoff_two``) to
+-30.1 ps.
+
+Not run: the stages after global route and sign-off of this RTL, and the
+first-pass congestion measure on trial 3.

@@ -16,6 +16,9 @@ set seed_groups {
 }
 # The port's entry registers, by bit of evict_data (entry[N]: bit N mod 192)
 set seed_words {{^u_evict_port\.g_spare\.entry\\?\[([0-9]+)\\?\]_reg$} evict_data 192}
+# The fill port's wait registers in the spine's top rows under the pins of
+# their bits of fill_data (see port_seeds.tcl, run top_select_trial)
+set seed_spine_words {{^u_fill\.wait_data\\?\[([0-9]+)\\?\]_reg$} fill_data 192}
 
 # Port buffers (see the placement stage)
 set port_buffer BUFx4_ASAP7_75t_R
