@@ -34,7 +34,8 @@ estimate.
 
 Later commits are not in these figures. Commit 8add08c takes the eviction
 port's select from registers (run `top_select_trial`, built to global
-route only), and commit 25893e6 adds a buffer at each hold endpoint that
+route only; commit 850cedd holds the fill port's wait registers in the
+spine), and commit 25893e6 adds a buffer at each hold endpoint that
 the resizer leaves, the partition's ECO stage and a route retry stage (run
 `hold_finish`, scratch sessions only). Where run `full_signoff_one` (commit
 0ccc27f, the RTL before the eviction stage) gave a better figure, the table
@@ -173,9 +174,10 @@ Open:
   port entries in the north strip, which the tree clocks about 130 ps
   before the staged entries. Commit 8add08c takes the select from
   registers; at global route the port entries then meet setup by 105.9 ps
-  on estimates, but the fill port's wait registers move toward the north
-  strip and its gate's enable misses by 133.8 ps (run `top_select_trial`,
-  to global route only).
+  on estimates, but the fill port's wait registers moved toward the north
+  strip and its gate's enable missed by 133.8 ps. Commit 850cedd holds
+  them in the spine, and the worst setup at global route is then -30.1 ps
+  (run `top_select_trial`, trials to global route only).
 * Hold misses by 39.6 ps at FF on the arrival inputs, whose port budget
   loses about 50 ps to the 5% derate on some 480 ps of clock insertion at
   FF, since the budget's reference register and the port registers share
