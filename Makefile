@@ -244,7 +244,8 @@ FORCE:
 # Own checks and sign-off targets
 -include $(sort $(wildcard make/*.mk))
 
-# CI: the testbench and its mutants on the top, then the flow and early checks
+# CI: the testbench and its mutants on the top, the select register check,
+# then the flow and early checks
 CI_CORES ?= 15
 
 .PHONY: ci ci-bench
@@ -252,7 +253,7 @@ ci-bench:
 	signoff run signoff/sack_cache.toml --only lock,design,bench,mutants --out build/signoff/sack_cache.ci -j $(CI_CORES)
 
 ci:
-	bash scripts/ci_steps.sh ci-bench ci-coverage ci-flow ci-early
+	bash scripts/ci_steps.sh ci-bench select-check select-check-fails ci-coverage ci-flow ci-early
 
 # Layout pictures for the documents, from each level's final database
 .PHONY: pictures

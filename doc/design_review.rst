@@ -527,8 +527,8 @@ already exercises the case.
        registers equal the combinational select, and the plan gave neither
        the encoding nor when the rule starts to hold.
      - moderate
-     - The specification states the rule (after every edge ``select_0`` equals ``grant & !read_pointer`` and ``select_1`` ``grant & read_pointer``), the reset they take and when they may differ. open: no bench assertion reads the registers; the bench checks them only through the words at the eviction port
-     - the bench's scoreboard of evicted words (indirect)
+     - The specification states the rule (after every edge ``select_0`` equals ``grant & !read_pointer`` and ``select_1`` ``grant & read_pointer``), the reset they take and when they may differ. A checker bound into the merge compares all 64 registers with the rule at every edge where it holds, in a build of the bench on the RTL, and stops the run on a mismatch. It failed on a copy of the RTL whose select copy 5 loads ``select_0`` from the old read pointer. Sign-off's design check refuses a bench that reaches inside the design, so sign-off's own bench runs leave it out.
+     - ``make select-check`` (all twelve runs) and ``make select-check-fails``; the bench's scoreboard of evicted words
    * - T22
      - The paragraph before still said that no top of the stage had been
        built, the 10-cycle figure named no run, and the gate and flop counts

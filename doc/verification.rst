@@ -296,6 +296,68 @@ to the switch, and ran all twelve runs. Every fault failed at least one run.
        add a new entry, so the other reading needs more than a small
        change
 
+Select registers of the eviction port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centre merge takes its select lines from 64 registers, a ``select_0``
+and a ``select_1`` for each of eight slices of each of its four staged skid
+buffers (see the specification, section Top units and latency). A wrong
+select reaches the port only when a word is taken through it, so the
+scoreboard sees such a fault late or never. We therefore check the registers
+themselves with a checker in ``tb/sack_select_check.sv``, which is bound
+into every ``top_merge`` and is live only in a merge with select copies
+(``u_evict_port``). At every rising edge of ``clk`` it compares each copy's
+``select_0`` with the merge's ``grant & !read_pointer`` for that input, and
+``select_1`` with ``grant & read_pointer``, on the values held since the
+edge before. ``grant`` is the round robin's grant inside the merge, and
+``read_pointer`` is the skid buffer's own.
+
+The specification lets the registers differ from the rule in two windows,
+and the checker leaves both out. It starts after the first edge at which
+the merge's ``rst_n`` is low, and it pauses after an edge with ``scan_en``
+high until the next edge with ``scan_en`` low. A mismatch prints ``BENCH FAIL`` with the path of the copy
+and raises ``$error``, which stops the run.
+
+The checker reaches inside the design, which the sign-off bench must not do.
+Listed among the bench's files, its ``bind`` fails sign-off's design check
+(``bench/inside``). So it is not in ``design.json``, and none of sign-off's
+builds (bench, gate simulation, coverage, mutants) compiles it, nor do the
+benches under ``tb/gate``. ``make select-check`` builds the bench with it on
+the RTL alone (``scripts/sim/select_check.sh``, with the sources, runs and
+period of ``design.json``) and runs the twelve runs. A run passes only when
+it ends in ``BENCH PASS`` with no error and has printed the checker's start
+line. Without that line the ``bind`` found no merge with select copies, and
+nothing was checked. ``make select-check-eco`` does the same on the ECO's
+copy (``eco/design.json``). The ECO patches no file of the top, and the
+checker is a file of its own, so ``eco/tb.patch`` applies as before. ``make
+select-check-fails`` runs ``test=backpressure`` on a copy of ``top_skid.sv``
+in which copy 5 loads ``select_0`` from the old read pointer
+(``tests/cases/select_copy_stale.py``), and passes only when the checker
+names that copy. The runs below were made on the working tree of 23
+December 2026 with ``SELECT_CORES=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make select-check``
+     - 12 of 12 runs pass, 170,125 edges checked in all, from the second
+       edge of each run. Each input was granted with ``read_pointer`` at 0
+       and at 1 in every run but ``test=credits``, which takes no eviction
+       (2 of each per input in ``test=latency``, up to 2,468 in
+       ``test=flush``)
+   * - ``make select-check-fails``
+     - ``test=backpressure`` stops at 1,669 ns with ``BENCH FAIL:
+       sack_cache_tb.dut.u_evict_port.u_select_check.g_check.g_buffer[2].g_slice[5]:
+       select_0 0 select_1 0, grant 1 read_pointer 0``
+   * - ``make select-check-eco``
+     - 12 of 12 runs pass
+   * - ``scripts/sim/select_check.sh`` with a copy of the checker bound to
+       a module name that the design lacks (probe, kept out of the
+       repository)
+     - ``test=latency`` fails with ``the check never started``
+
 Results
 -------
 
@@ -415,6 +477,9 @@ Known weaknesses
   connection can finish, but not how fast.
 * ``scan_out`` is checked only by the gate-level scan flush (see
   Gate-level simulations), which runs outside CI.
+* The select register check runs on the RTL alone and outside sign-off,
+  so a sign-off run does not show it. The bench holds ``scan_en`` at 0, so
+  the check's pause after a scan edge has never acted.
 
 NACK threshold ECO
 ------------------

@@ -103,7 +103,9 @@ Closed:
 * A fifth review read the centre merge's select registers as a plan (T19
   to T22); the flow now keeps the 64 copies and fails unless it finds them
   (T19), and the specification states the rule and the new path (T20,
-  T21); a bench assertion on the registers is open (T21).
+  T21). A checker bound into the merge compares the 64 registers with the
+  rule in every run of the bench on the RTL (`make select-check`, T21). It
+  reaches inside the design, so sign-off's bench runs leave it out.
 * The testbench: sixteen sign-off bench items pass on the RTL, mutants pass
   with one survivor argued equivalent (`offset[13]`), and coverage is
   99.68% of lines and 99.38% of branches (`doc/verification.rst`). Bench,
@@ -221,8 +223,10 @@ Open:
 
 CI runs it through `.ci/run`, which first checks and installs what it needs.
 It runs the testbench, its mutants and coverage through `signoff run` on the
-top, the partition's flow through global placement with its own checks, the
-floorplan and scan check, and `signoff run --early` on each level.
+top, the testbench on the RTL with the select register check and that
+check's bad input, the partition's flow through global placement with its
+own checks, the floorplan and scan check, and `signoff run --early` on each
+level.
 
 Other targets: `make sack_bank-final`, `make sack_cache-final` (a level to
 its final database and GDS), `make sack_bank-views` (the partition's views
@@ -232,7 +236,8 @@ own checks, and the NACK threshold ECO's databases and two sign-off runs;
 threshold ECO on the frozen databases), `make handoff` (the hand-off views of
 the frozen and ECO databases, also `handoff-frozen` and `handoff-eco`), `make
 port-budgets-fails`, `make measure`, `make scan-flush-LEVEL`, `make
-xcheck-LEVEL`, `make model` (the Murphi protocol models, run outside CI) and
+xcheck-LEVEL`, `make select-check-eco` (the select register check on the
+ECO's copy), `make model` (the Murphi protocol models, run outside CI) and
 `make pictures`.
 
 ## Tools
