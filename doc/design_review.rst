@@ -476,8 +476,8 @@ already exercises the case.
        and the remedy, but no run after the stage, so no figure shows that the
        eviction port entries now meet setup or where the worst path moved.
      - minor
-     - Run ``full_signoff_two`` built and signed off the stage: the port entries missed setup by 135.8 ps at SS, through the round robin and the select lines' buffer tree, and the specification now says so; the select registers of T19 to T22 followed.
-     - run ``full_signoff_two``
+     - Run ``full_signoff_two`` built and signed off the stage: the port entries missed setup by 135.8 ps at SS, through the round robin and the select lines' buffer tree, and the specification now says so; the select registers of T19 to T22 followed. With them, run ``full_signoff_three`` met setup at the port entries, and the top's worst paths moved to the event chain's and the eviction columns' data registers (-29.6 ps on 42 endpoints).
+     - runs ``full_signoff_two`` and ``full_signoff_three``
    * - T16
      - By the plan's own figures the spine now has at least 10,193 flops, 85%
        of the 12,000-cell estimate for the top's own logic before any gate is
@@ -486,7 +486,7 @@ already exercises the case.
        spine's busiest cut, more than the 504 um2 where the centre channel
        meets the spine.
      - minor
-     - open: run ``full_signoff_two`` synthesized 28,178 cells for the top (the partitions excluded) against the estimate of 12,000, the excess mostly in the skid buffers of the eviction and event paths and the two-entry port merges (README); the design is neither padded nor cut
+     - open: run ``full_signoff_two`` synthesized 28,178 cells for the top (27,283 in run ``full_signoff_three``, the partitions excluded) against the estimate of 12,000, the excess mostly in the skid buffers of the eviction and event paths and the two-entry port merges (README); the design is neither padded nor cut
      - run ``full_signoff_two`` (synthesis)
    * - T17
      - A verifier takes literally the statement that the grant, the select,

@@ -47,3 +47,7 @@ full_signoff_two sack_bank,sack_bank,make signoff from an empty build folder at 
 full_signoff_two sack_cache,sack_cache,make signoff from an empty build folder at commit 8d7747c (SIGNOFF OPEN),-135.8,-8774,-39.6,0 after 4 extra passes (first pass 1352),171 router markers after the ECO stage; sign-off DRC (344 of 1716 windows) and LVS pass,167264
 full_signoff_two sack_bank_eco,sack_bank,NACK ECO in the same make signoff (SIGNOFF OPEN),-52.7,not read,-4.8,not run (incremental),DRC and LVS pass,15648
 full_signoff_two sack_cache_eco,sack_cache,NACK ECO top in the same make signoff (SIGNOFF OPEN),-135.8,-8774,-39.6,not run (frozen layout),DRC and LVS pass,167264
+full_signoff_three sack_bank,sack_bank,make signoff from an empty build folder at commit d0c2a3f (SIGNOFF FAIL on a pending hold row with nothing left under it; slack open on setup),-52.2,-3693,9.9,not measured,0 router markers; DRC and LVS pass,15648
+full_signoff_three sack_cache,sack_cache,make signoff from an empty build folder at commit d0c2a3f (SIGNOFF FAIL),-29.6,-460,-59.7,0 after 8 extra passes (first pass 2908),1 router marker (short on M6 at partition 2); sign-off DRC (344 of 1716 windows) and LVS pass,167264
+full_signoff_three sack_bank_eco,sack_bank,NACK ECO in the same make signoff (SIGNOFF FAIL on the same pending row),-51.9,-3658,9.5,not run (incremental),DRC and LVS pass,15648
+full_signoff_three sack_cache_eco,sack_cache,NACK ECO top in the same make signoff (SIGNOFF FAIL),-29.6,-460,-59.7,not run (frozen layout),1 router marker as the frozen top; DRC and LVS pass,167264

@@ -3,65 +3,65 @@ sack_bank,bench_arrival_rate_pct,100
 sack_bank,bench_cycles,15947
 sack_bank,bench_idle_eviction_cycles,10
 sack_bank,bench_idle_latency_cycles,12
-sack_bank,cell_area_um2,4484.72
+sack_bank,cell_area_um2,4538.3
 sack_bank,core_area_um2,15111.4
 sack_bank,die_area_um2,15648.1
 sack_bank,excepted_endpoints,0
 sack_bank,exceptions,3
-sack_bank,hold_slack_ns,-0.004812
+sack_bank,hold_slack_ns,0.009862
 sack_bank,period_ns,0.84
-sack_bank,power_mw,28.8422
-sack_bank,setup_slack_ns,-0.052508
+sack_bank,power_mw,28.8991
+sack_bank,setup_slack_ns,-0.052166
 sack_bank,synth_cells,23369
 sack_bank,timed_endpoints,27406
-sack_bank,wire_length_um,208315
+sack_bank,wire_length_um,213154
 sack_bank_eco,bench_arrival_rate_pct,100
 sack_bank_eco,bench_cycles,15947
 sack_bank_eco,bench_idle_eviction_cycles,10
 sack_bank_eco,bench_idle_latency_cycles,12
-sack_bank_eco,cell_area_um2,4488.98
+sack_bank_eco,cell_area_um2,4542.56
 sack_bank_eco,core_area_um2,15111.4
 sack_bank_eco,die_area_um2,15648.1
 sack_bank_eco,excepted_endpoints,0
 sack_bank_eco,exceptions,3
-sack_bank_eco,hold_slack_ns,-0.004795
+sack_bank_eco,hold_slack_ns,0.009515
 sack_bank_eco,period_ns,0.84
-sack_bank_eco,power_mw,28.8513
-sack_bank_eco,setup_slack_ns,-0.052676
+sack_bank_eco,power_mw,28.9077
+sack_bank_eco,setup_slack_ns,-0.051904
 sack_bank_eco,synth_cells,23370
 sack_bank_eco,timed_endpoints,27422
-sack_bank_eco,wire_length_um,209020
+sack_bank_eco,wire_length_um,213849
 sack_cache,bench_arrival_rate_pct,100
 sack_cache,bench_cycles,15947
 sack_cache,bench_idle_eviction_cycles,10
 sack_cache,bench_idle_latency_cycles,12
-sack_cache,cell_area_um2,7002.19
+sack_cache,cell_area_um2,6870.05
 sack_cache,core_area_um2,165457
 sack_cache,die_area_um2,167265
 sack_cache,excepted_endpoints,340
 sack_cache,exceptions,15
-sack_cache,hold_slack_ns,-0.039582
+sack_cache,hold_slack_ns,-0.059677
 sack_cache,max_delays_ns,2.84
 sack_cache,period_ns,0.84
-sack_cache,power_mw,241.778
-sack_cache,setup_slack_ns,-0.135839
-sack_cache,synth_cells,28178
-sack_cache,timed_endpoints,46918
-sack_cache,wire_length_um,626723
+sack_cache,power_mw,242.298
+sack_cache,setup_slack_ns,-0.029582
+sack_cache,synth_cells,27283
+sack_cache,timed_endpoints,47178
+sack_cache,wire_length_um,623388
 sack_cache_eco,bench_arrival_rate_pct,100
 sack_cache_eco,bench_cycles,15947
 sack_cache_eco,bench_idle_eviction_cycles,10
 sack_cache_eco,bench_idle_latency_cycles,12
-sack_cache_eco,cell_area_um2,7002.19
+sack_cache_eco,cell_area_um2,6870.05
 sack_cache_eco,core_area_um2,165457
 sack_cache_eco,die_area_um2,167265
 sack_cache_eco,excepted_endpoints,340
 sack_cache_eco,exceptions,15
-sack_cache_eco,hold_slack_ns,-0.039582
+sack_cache_eco,hold_slack_ns,-0.059677
 sack_cache_eco,max_delays_ns,2.84
 sack_cache_eco,period_ns,0.84
-sack_cache_eco,power_mw,241.852
-sack_cache_eco,setup_slack_ns,-0.135839
-sack_cache_eco,synth_cells,28178
-sack_cache_eco,timed_endpoints,46982
-sack_cache_eco,wire_length_um,626723
+sack_cache_eco,power_mw,242.372
+sack_cache_eco,setup_slack_ns,-0.029582
+sack_cache_eco,synth_cells,27283
+sack_cache_eco,timed_endpoints,47242
+sack_cache_eco,wire_length_um,623388

@@ -11,7 +11,7 @@ partition (`sack_bank`, four SRAMs each) around the shared top logic
 
 ![Routed top](doc/images/sack_cache_route.png)
 
-The routed top (`sack_cache`, run `full_signoff_one`; run `full_signoff_two`'s is in its run record): two rows of four
+The routed top (`sack_cache`, run `full_signoff_three`): two rows of four
 partitions face each other across the 42 um spine, which holds the shared
 logic and most of its wiring. Arrivals and events enter at the spine's west
 end, the fill and eviction ports lie on the north edge, and the AHB-Lite
@@ -21,53 +21,54 @@ spine through the channels beside partitions 1 and 2 (and 5 and 6).
 ## Targets and results
 
 The figures come from one `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 8d7747c with an empty build folder (run
-`full_signoff_two`, 4 hours 22 minutes on 8 threads, beside scratch
-trials): both levels to GDS, their whole `signoff run`s, the project's own
-checks, and the NACK threshold ECO's partition and top with their two
-sign-off runs, the partition's side of it beside the top's flow. Both
-levels and both ECO configurations end SIGNOFF OPEN, so nothing is signed
-off. The records of all runs are in `runs/`. Testbench, mutant and coverage
-figures come from the same run's bench. Timing rests on the SRAMs'
-typical-only view with a 10% derate, so every path through an SRAM is an
-estimate.
+clone of commit d0c2a3f with an empty build folder (run
+`full_signoff_three`, 4 hours 35 minutes on 8 threads, beside scratch trials): both
+levels to GDS, their whole `signoff run`s, the project's own checks, and
+the NACK threshold ECO's partition and top with their two sign-off runs,
+the partition's side of it beside the top's flow. Nothing is signed off.
+The partition and the ECO partition end SIGNOFF FAIL only because their
+hold now passes and a pending row for it was left; with that row removed
+(as in this commit) their slack check reads open on setup alone. The top
+and the ECO top end SIGNOFF FAIL, on the misses below that the pending
+list did not yet name. It names them now, and with it `signoff run
+--only slack,clocks,routing` on the same top reads open on all three. The records of all runs are in `runs/`.
+Testbench, mutant and coverage figures come from the same run's bench.
+Timing rests on the SRAMs' typical-only view with a 10% derate, so every
+path through an SRAM is an estimate.
 
-Later commits are not in these figures. Commit 8add08c takes the eviction
-port's select from registers (run `top_select_trial`, built to global
-route only; commit 850cedd holds the fill port's wait registers in the
-spine), and commit 25893e6 adds a buffer at each hold endpoint that
-the resizer leaves, the partition's ECO stage and a route retry stage (run
-`hold_finish`, scratch sessions only). Where run `full_signoff_one` (commit
-0ccc27f, the RTL before the eviction stage) gave a better figure, the table
-gives it too.
+Later commits are not in these figures: the partition's setup repair with
+100 passes (run `bank_repair_passes`, to the ECO stage in a scratch
+session) and the top's port registers balanced to the registers' mean
+(run `top_port_balance`, to global route). Where an earlier run gave a
+better figure, the table gives it too.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -52.5 ps (258 endpoints), SRAM reads into B2 | -135.8 ps (245 endpoints), the staged skid buffers' counts through the centre merge's select into the port entries (-36.2 ps in run `full_signoff_one`) |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | -4.8 ps at FF (59 endpoints), the fill inputs' pin registers | -39.6 ps at FF in functional mode (55 endpoints), the arrival inputs; -28.7 ps at TT in shift mode at `rst_n` into the reset synchronizer |
-| hold buffers | (goal: a tenth of about 11,000 at the top) | 1,887 | 4,958 (2,737 at the clock tree, 1,110 at global route, 1,111 in the ECO stage); 2,724 in run `full_signoff_one` |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -52.2 ps (139 endpoints), SRAM reads into B2; -24.8 ps after the ECO stage with 100 repair passes (run `bank_repair_passes`, not signed off) | -29.6 ps (42 endpoints), from the event merges' skid buffers into the event chain's data registers, and into the eviction columns' data registers; output budget -5.7 ps at `evict_data` (10 ports) |
+| hold at every corner, 8 ps uncertainty | slack >= 0 | passes, +9.9 ps at FF | -54.0 ps at FF in functional mode (55 endpoints), the arrival inputs; -59.7 ps at FF in shift mode at `rst_n` into the reset synchronizer (-39.6 and -28.7 ps in run `full_signoff_two`) |
+| hold buffers | (goal: a tenth of about 11,000 at the top) | 1,887 at the clock tree, 67 in the ECO stage | 4,198 (2,952 at the clock tree, 1,146 at global route, 100 in the ECO stage) |
 | sustained arrival rate | >= 98 per 100 cycles | 100.00 (bench `test=workload`) | |
 | arrival to event without contention | <= 13 cycles | 12 (bench `test=latency`) | |
-| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 28,178 synthesized |
+| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 27,283 synthesized |
 | outline | partition at most 15,700 um2, top at most 170,000 um2 | 117.558 x 133.110 um (15,648 um2), goal passes | 512.406 x 326.430 um (167,264 um2), goal passes |
-| first global-route pass | no overflow and no extra passes | 4 extra passes in run `full_signoff_one` (not measured in this run) | 1,352 overflow on the clock tree's database; the stage's route needed 4 extra passes |
-| skew at the port registers | within 42 ps of the mean | | sign-off's port skew passes; the project's port window: 172 of 9,151 registers outside |
-| clock slew | 60 ps at TT | passes | passes |
+| first global-route pass | no overflow and no extra passes | not measured | 2,908 overflow on the clock tree's database (1,352 in run `full_signoff_two`); the stage's routes needed 8 extra passes |
+| skew at the port registers | within 42 ps of the mean | passes | fails: `fill_ready_reg` 51.8 ps after the mean at SS, the arrival inputs' registers 42.2 ps at FF (passed in run `full_signoff_two`); the project's port window: 427 of 9,151 registers outside |
+| clock slew | 60 ps at TT | passes (28.8 ps) | passes (41.7 ps) |
 | slew | 320 ps | passes | passes |
-| static IR drop | 1.0% partition, 2.0% top | 0.60% (VSS) | 1.75% (VDD) |
-| routing, DRC, LVS | clean | clean | sign-off's routing, DRC and LVS pass; the ECO stage's route ended with 171 router markers, and sign-off's DRC read 344 of 1,716 windows |
-| SLVT cells | at most 35% | 3.12% of 27,599 cells | 3.32% of 39,676 cells |
+| static IR drop | 1.0% partition, 2.0% top | 0.60% | 1.75% |
+| routing, DRC, LVS | clean | clean | one router marker (a short between a channel net and partition 2's obstruction on M6), so sign-off's routing check fails; DRC (344 of 1,716 windows) and LVS pass |
+| SLVT cells | at most 35% | 3.52% of 28,325 cells | 1.21% of 38,824 cells |
 | coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.69% of lines, 99.39% of branches of the whole bench |
 
 NACK threshold ECO (`make eco-sack_bank`, `make eco-sack_cache`, run
-`full_signoff_two`): the change routes into the frozen partition and
+`full_signoff_three`): the change routes into the frozen partition and
 changes 0.13% of its instances against the 3% bound, and the top is timed
 and streamed again on the ECO partition's views. The ECO partition's
-sign-off ends SIGNOFF OPEN (27 checks pass, frozen, equivalence, power and
-IR among them), with slack open on the frozen partition's listed misses
-(-52.7 ps setup, -4.8 ps hold). The ECO top's ends SIGNOFF OPEN (27
-checks pass, its frozen check among them), with slack and levels open on
-the frozen top's figures.
+sign-off passes 27 checks (frozen, equivalence, power and IR among them)
+and ends SIGNOFF FAIL only on the stale hold row, with setup open at -51.9
+ps and hold passing at +9.5 ps. The ECO top's sign-off passes 25 checks,
+its frozen check among them, and fails on the frozen top's items
+(routing, slack, clocks and levels), with the same figures.
 
 ## What is closed and what is open
 
@@ -84,7 +85,7 @@ select starts beside the centre merge; evictions take 10 cycles instead of
 9) and 8add08c (the centre merge's select taken from registers, eight
 copies along the word, with no cycle changed). Each passed the bench,
 mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds the
-figures of run `full_signoff_two`.
+figures of run `full_signoff_three`.
 
 Closed:
 
@@ -97,9 +98,17 @@ Closed:
 * The whole RTL of both levels, at full size.
 * One `make signoff` from a fresh clone with an empty build folder runs
   through, both levels, their own checks and the NACK ECO included (runs
-  `full_signoff_one` and `full_signoff_two`, the second with the
+  `full_signoff_one` to `full_signoff_three`, the last two with the
   partition's side beside the top's flow), and repeats the frozen flow's
   figures where its inputs did not change.
+* The partition meets hold at every corner (+9.9 ps at FF in run
+  `full_signoff_three`), with a buffer at each endpoint that the resizer's
+  repair leaves (`flow/lib/hold_finish.tcl`) and the partition's own ECO
+  stage and route retry (67 hold buffers after the route, 0 router
+  markers).
+* The centre merge's select registers took the top's setup from -135.8 to
+  -29.6 ps, and the eviction port's entries now meet setup (run
+  `full_signoff_three`).
 * A fifth review read the centre merge's select registers as a plan (T19
   to T22); the flow now keeps the 64 copies and fails unless it finds them
   (T19), and the specification states the rule and the new path (T20,
@@ -108,7 +117,7 @@ Closed:
   reaches inside the design, so sign-off's bench runs leave it out.
 * The testbench: sixteen sign-off bench items pass on the RTL, mutants pass
   with one survivor argued equivalent (`offset[13]`), and coverage is
-  99.68% of lines and 99.38% of branches (`doc/verification.rst`). Bench,
+  99.69% of lines and 99.39% of branches (`doc/verification.rst`). Bench,
   mutants and coverage run in CI.
 * The Murphi models of the protocol and the bank pipeline pass, and each of
   their 18 fault switches is caught (`make model`, `make model-faults`,
@@ -116,9 +125,11 @@ Closed:
 * The partition routes clean: with the pin band at 0.5 um the router ended
   with no marker, and sign-off's routing, DRC and LVS pass
   (`runs/bank_fifth_route.rst`).
-* The top routes clean on the final partition views: its global route
-  ends with no overflow after the repair, the detailed route ended with no
-  marker after six passes, and sign-off's routing and LVS pass. Its static
+* The top routed clean on the final partition views in run
+  `top_fourth_run`: its global route ended with no overflow after the
+  repair, the detailed route with no marker after six passes, and
+  sign-off's routing and LVS passed (one marker is open in run
+  `full_signoff_three`, below). Its static
   IR drop (1.74% VDD, 1.67% VSS), clock slew and pulse widths now pass,
   and hold buffers fell from about 11,000 to 2,462
   (`runs/top_fourth_run.rst`).
@@ -153,59 +164,63 @@ Closed:
 
 Open:
 
-* The partition ends SIGNOFF OPEN in run `full_signoff_two`, with slack its
-  only open check: setup misses by 52.5 ps at SS on the meta SRAMs' reads
-  into B2, where the 5% derate reads the capture clock early and the launch
-  late on two trees that part at the clock port (three well-founded
-  attempts have missed it), and hold by 4.8 ps at FF on the fill inputs'
-  pin registers.
-* The resizer's hold repair stops short of its margin on some endpoints
-  (`RSZ-0064`) for a cause not found: the partition's SRAM write data and
-  fill inputs at the clock tree, and `rst_n` in the top's shift-mode
-  repair. Commit 25893e6 puts a buffer at each endpoint that it leaves
-  (`flow/lib/hold_finish.tcl`), which took the partition's clock-tree
-  database from -7.8 to +10.0 ps, adds the ECO stage to the partition (hold
-  +9.5 ps, setup -48.6 ps in its own extraction) and routes the nets of
-  markers that the ECO stages' routes leave in a session of their own (221
-  to 0 on the partition) (run `hold_finish`, scratch sessions). No full run
-  and no sign-off has read that flow yet.
-* The top misses setup by 135.8 ps at SS on 245 endpoints in run
-  `full_signoff_two` (-36.2 ps in run `full_signoff_one`, before the
-  eviction stage): from the staged skid buffers' counts through the round
-  robin and the select lines' buffer tree to all 192 bits, and up to the
-  port entries in the north strip, which the tree clocks about 130 ps
-  before the staged entries. Commit 8add08c takes the select from
-  registers; at global route the port entries then meet setup by 105.9 ps
-  on estimates, but the fill port's wait registers moved toward the north
-  strip and its gate's enable missed by 133.8 ps. Commit 850cedd holds
-  them in the spine, and the worst setup at global route is then -30.1 ps
-  (run `top_select_trial`, trials to global route only).
-* Hold misses by 39.6 ps at FF on the arrival inputs, whose port budget
-  loses about 50 ps to the 5% derate on some 480 ps of clock insertion at
-  FF, since the budget's reference register and the port registers share
-  only the clock port, and by 28.7 ps at TT in shift mode at `rst_n`. The
-  top took 4,958 hold buffers, against the goal of about 1,100.
-* The top's ECO stage ended its route with 171 router markers in run
-  `full_signoff_two`; sign-off's routing and DRC passed, its DRC on 344 of
-  the 1,716 windows. The route retry stage of commit 25893e6 is for these.
-* The first global-route pass of the top still overflows (1,352 in run
-  `full_signoff_two`, 1,097 in run `full_signoff_one`), mostly in the
-  spine's top gcell row west of the centre.
+* The partition misses setup by 52.2 ps at SS on 139 endpoints in run
+  `full_signoff_three`, the meta SRAMs' reads into the B2 registers, where
+  the 5% derate reads the capture clock early and the launch late on two
+  trees that part at the clock port. The setup repair stopped early at 10
+  passes a stage: with 100 passes at placement and after the tree, a
+  scratch run reached -24.8 ps after the ECO stage, with the same area
+  (run `bank_repair_passes`). What is left there is mostly
+  `b2_duplicate_reg`, clocked 19 ps before the other B2 registers on the
+  same gated tree.
+* The top misses setup by 29.6 ps at SS on 42 endpoints, from a skid
+  buffer's valid flag of the event merges into the event chain's data
+  registers, and the output budget of `evict_data` by 5.7 ps on 10 ports,
+  where the spare entries' read pointer drives the output selects through
+  two buffers of 46 and 47 loads.
+* The top misses hold by 54.0 ps at FF on the arrival inputs and by 59.7
+  ps in shift mode at `rst_n` into the reset synchronizer. The arrival
+  inputs' port budget loses about 50 ps to the 5% derate on some 480 ps of
+  clock insertion at FF, since the budget's reference register and the
+  port registers share only the clock port, and the clock balance moved
+  the port registers' leaf past the mean by 42 ps. Balanced to the mean
+  instead, the hold at global route went from -62.0 to -54.4 ps (run
+  `top_port_balance`). The shift-mode miss at `rst_n` doubled against run
+  `full_signoff_two` (-28.7 ps), for a cause not yet read from the reports.
+  The top took 4,198 hold buffers against the goal of about 1,100.
+* Sign-off's port window fails at the top (`fill_ready_reg` 51.8 ps after
+  the mean at SS, 5 of 851 registers), because the clock balance moved the
+  port registers' leaves to the 90th percentile of the groups' means. Run
+  `top_port_balance` balances them to the registers' mean, which took the
+  port registers outside the window at global route from 21 to none, and
+  made `fill_ready_reg` the worst setup endpoint there (-43.0 ps). The
+  project's own port window also reads the partitions' fill data registers
+  at the top (427 of 9,151 registers outside, +51.4 ps the worst), which
+  that change does not move.
+* The top's router left one marker in every route of the run, main, ECO
+  and retry: a short on M6 between `net9022` and partition 2's obstruction,
+  45 nm inside its left edge, where the route climbs to M7 beside a repair
+  buffer in the channel. Sign-off's routing check fails on it; its LVS and
+  DRC pass.
+* The first global-route pass of the top overflows 2,908 (1,352 in run
+  `full_signoff_two`), mostly in the spine's top gcell row under
+  partitions 0 and 1, where commit 850cedd holds the fill port's wait
+  registers.
 * In shift mode, OpenSTA times no path into or out of the flops behind
   clock gates while `scan_en` is held at 1, so the project's flat shift-mode
   timing leaves those flops out.
-* The NACK threshold ECO is not signed off (see the paragraph above).
-  Release 1.0 is not made: run `full_signoff_two` regressed the top's
-  setup, so the release waits for a run on the changes above.
-* The project's own checks on the top in run `full_signoff_two`: SLVT
+* The NACK threshold ECO is not signed off (see the paragraph above), and
+  release 1.0 is not made: run `full_signoff_three` improved the top's
+  setup by 106 ps and closed the partition's hold, but the top regressed
+  on hold, the port window, the output budget and routing.
+* The project's own checks on the top in run `full_signoff_three`: SLVT
   share, channels, the four-state reset and the scan flush through all
-  nine chains (8,287 shift cycles) pass. The port window fails (172 of
-  9,151 registers more than 42 ps from the mean of 832.0 ps at SS), and
-  flat timing fails in functional mode at SS (setup -135.8 ps, hold -3.0
-  ps), where the target stops. The scan flush failed to build once in run
-  `full_signoff_one` (Verilator's hierarchical build exited with 2 with no
-  other message) and built in this run, so its build is intermittent for a
-  cause not found.
+  nine chains (8,296 shift cycles) pass. The port window fails (above),
+  and flat timing fails at its first session (functional, SS: setup -49.5
+  ps, hold -14.9 ps), where the target stops. The scan flush failed to
+  build once in run `full_signoff_one` (Verilator's hierarchical build
+  exited with 2 with no other message) and built in the two runs since,
+  so its build is intermittent for a cause not found.
 * The top's own logic is about two and a half times the planned 12,000
   cells, mostly in the skid buffers of the eviction and event paths and
   the two-entry port merges, and the eviction stage adds 776 flops and its
@@ -213,9 +228,8 @@ Open:
 * A long in-order burst to one connection holds once every 128 arrivals
   (99.2% of the cycle rate), as the specification states.
 * One `make signoff` from an empty build folder takes about 4 hours 20
-  to 4 hours 40 minutes on this machine (runs `full_signoff_one` and
-  `full_signoff_two`), so it fits a session when started first thing; the
-  partition's ECO and route retry stages will add to it.
+  minutes to 4 hours 50 minutes on this machine (runs `full_signoff_one`
+  to `full_signoff_three`), so it fits a session when started first thing.
 
 ## Test command
 
