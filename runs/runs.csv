@@ -51,3 +51,5 @@ full_signoff_three sack_bank,sack_bank,make signoff from an empty build folder a
 full_signoff_three sack_cache,sack_cache,make signoff from an empty build folder at commit d0c2a3f (SIGNOFF FAIL),-29.6,-460,-59.7,0 after 8 extra passes (first pass 2908),1 router marker (short on M6 at partition 2); sign-off DRC (344 of 1716 windows) and LVS pass,167264
 full_signoff_three sack_bank_eco,sack_bank,NACK ECO in the same make signoff (SIGNOFF FAIL on the same pending row),-51.9,-3658,9.5,not run (incremental),DRC and LVS pass,15648
 full_signoff_three sack_cache_eco,sack_cache,NACK ECO top in the same make signoff (SIGNOFF FAIL),-29.6,-460,-59.7,not run (frozen layout),1 router marker as the frozen top; DRC and LVS pass,167264
+bank_repair_passes bank,sack_bank,ECO stage and route retry from synthesis with 100 setup repair passes at placement and clock tree (scratch),-24.8,-86,9.6,8 extra passes at global route,0 router markers,15648
+bank_repair_passes top,sack_cache,global route from run full_signoff_three's global placement with 100 repair passes (scratch),-53.0,-2704,-56.7,8 extra passes,not run,167264

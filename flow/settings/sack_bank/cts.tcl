@@ -13,7 +13,9 @@ set clock_wire_layer M5
 # hold inside a partition worse than the partition alone.
 set setup_margin 0
 set hold_margin 10
-set cts_repair_passes 10
+# 100 passes took setup after the tree from -59.2 to -36.2 ps (run
+# bank_repair_passes).
+set cts_repair_passes 100
 
 # Hold repair at FF stopped at the stock limit of 20% of the instances
 # (RSZ-0060, 5,250 buffers), so the limit is doubled.

@@ -3,7 +3,12 @@
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
-set repair_passes 10
+
+# Setup repair passes
+# With 10 passes the repair stopped at -54.0 ps on the SRAM reads into B2.
+# From the same global placement, 100 passes reached -19.2 ps with fewer
+# cells resized (319 against 469) and the same area (run bank_repair_passes).
+set repair_passes 100
 
 # Port buffers (see the placement stage)
 # Without them arr_valid and fill_valid drive clock-gate enables and the
