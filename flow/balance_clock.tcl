@@ -20,8 +20,9 @@
 #
 # Inputs (settings of the level): balance_buffer, balance_step (ps, the
 # least shortfall worth a buffer is half of it), balance_rounds,
-# clock_balance_quantile, and optionally clock_balance_gate_latest and
-# clock_balance_ignore_dummies; block_libs for the partitions' views.
+# clock_balance_quantile, and optionally clock_balance_gate_latest,
+# clock_balance_ignore_dummies and clock_balance_ports; block_libs for the
+# partitions' views.
 
 proc balance_view_insertion {file} {
     set text [read [set channel [open $file]]]
@@ -262,6 +263,54 @@ proc balance_group_target {group target sram_clock sram_capture} {
     return $target
 }
 
+# Clock pins of the registers that capture from the given input ports or
+# launch to the given output ports, as a dict
+proc balance_port_registers {ports} {
+    set registers {}
+    set inputs [get_ports -quiet $ports -filter "direction == input"]
+    set outputs [get_ports -quiet $ports -filter "direction == output"]
+    if {![llength $inputs] && ![llength $outputs]} {
+        error "balance: no port matches clock_balance_ports"
+    }
+    set pins {}
+    if {[llength $inputs]} {
+        lappend pins {*}[get_fanout -from $inputs -endpoints_only -flat]
+    }
+    if {[llength $outputs]} {
+        lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
+    }
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+            dict set registers [string map {\\ ""} "[$inst getName]/CLK"] 1
+        }
+    }
+    return $registers
+}
+
+proc balance_has_port_register {group port_registers} {
+    foreach register [lindex $group 3] {
+        if {[dict exists $port_registers [string map {\\ ""} $register]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Mean clock arrival over the registers of the given groups
+proc balance_register_mean {groups} {
+    set sum 0.0
+    set count 0
+    foreach group $groups {
+        foreach register [lindex $group 3] {
+            set sum [expr {$sum + [balance_arrival $register]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
 proc balance_quantile {values quantile} {
     set sorted [lsort -real $values]
     set index [expr {min([llength $sorted] - 1, int(floor($quantile * [llength $sorted])))}]
@@ -288,6 +337,29 @@ set groups [lmap group $groups {
     lappend group [balance_group_target $group $target $sram_clock $sram_capture]
 }]
 
+# Port registers
+# Sign-off counts the port budgets from the mean clock arrival at the
+# registers, and the quantile target lies above that mean. Moved to it, the
+# arrival inputs' registers were clocked about 50 ps after the mean and
+# missed hold at FF by 54.0 ps, and fill_ready_reg broke the port window
+# (run full_signoff_three). Groups that hold a port register are left out of
+# the first pass and then moved to the mean arrival of all registers.
+set port_registers {}
+set port_groups {}
+if {[info exists clock_balance_ports]} {
+    set port_registers [balance_port_registers $clock_balance_ports]
+    set kept {}
+    foreach group $groups {
+        if {[balance_has_port_register $group $port_registers]} {
+            lappend port_groups $group
+        } else {
+            lappend kept $group
+        }
+    }
+    puts "balance: [dict size $port_registers] port registers in [llength $port_groups] groups, moved to the mean after the rest"
+    set groups $kept
+}
+
 set balance_index -1
 set count 0
 set active $groups
@@ -306,6 +378,25 @@ for {set round 0} {$round < $balance_rounds && [llength $active]} {incr round} {
     puts "balance: round $round, $added buffers"
     set active $short
     estimate_parasitics -placement
+}
+if {[llength $port_groups]} {
+    set port_target [balance_register_mean [concat $groups $port_groups]]
+    set port_groups [lmap group $port_groups {lreplace $group 4 4 $port_target}]
+    set active $port_groups
+    for {set round 0} {$round < $balance_rounds && [llength $active]} {incr round} {
+        set short {}
+        foreach group $active {
+            lassign $group kind pin offset registers group_target
+            if {$group_target - [balance_group_arrival $group 1] <= $balance_step / 2} continue
+            balance_delay_pin $block $pin
+            incr count
+            lappend short $group
+        }
+        set active $short
+        estimate_parasitics -placement
+    }
+    puts [format "balance: port groups to the registers' mean of %.1f ps, %d still short" $port_target [llength $active]]
+    set groups [concat $groups $port_groups]
 }
 set means [lmap group $groups {balance_group_arrival $group}]
 puts [format "balance: $count buffers; group means now from %.1f to %.1f ps, [llength $active] groups still short" \
@@ -329,7 +420,11 @@ foreach group $groups mean $means {
 # clock tree.
 lassign [balance_sram_capture $block] sram_clock sram_capture
 set gated_leaves [lmap group [balance_gated_leaves $block] {
-    lappend group [balance_group_target $group $target $sram_clock $sram_capture]
+    if {[llength $port_groups] && [balance_has_port_register $group $port_registers]} {
+        lappend group $port_target
+    } else {
+        lappend group [balance_group_target $group $target $sram_clock $sram_capture]
+    }
 }]
 set gated_count 0
 set active $gated_leaves

@@ -39,6 +39,11 @@ set clock_balance_quantile 0.9
 set clock_balance_gate_latest 1
 set clock_balance_ignore_dummies 1
 
+# Registers of the core clock's data ports go to the registers' mean
+# arrival, from which sign-off counts their budgets, instead of the target.
+set clock_balance_ports {arr_valid arr_data[*] arr_credit evt_valid evt_data[*] evt_ready
+    fill_valid fill_data[*] fill_ready evict_valid evict_data[*] evict_ready}
+
 # Hold endpoints that the resizer leaves short of its margin (see
 # hold_finish.tcl) are left at the clock tree: the arrival inputs' setup
 # slack on placement estimates is wider than after the route, where it is
