@@ -387,9 +387,10 @@ bench as described here.
      - 28 of 30 caught, 20 of 20 in control logic
      - the run of the first row
    * - coverage
-     - 99.67% of lines (610 of 612) and 99.37% of branches (316 of 318),
+     - 99.69% of lines (636 of 638) and 99.39% of branches (324 of 326),
        goal 90% each
-     - ``signoff run signoff/sack_cache.toml --only coverage -j 3``
+     - ``signoff run signoff/sack_cache.toml --only coverage -j 2`` on the
+       RTL with the select registers (23 December 2026)
 
 Survivors
 ---------
@@ -455,7 +456,9 @@ did not finish in its time.
   kept out of the repository, counted 60 operations that took a fill's
   state from B3 over the twelve runs (35 in ``test=fills`` and 16 in
   ``test=spray``), and B4 found the fill's line among its last two results
-  for every one.
+  for every one. The partition's own sign-off draw leaves the same bit
+  stuck at 0 as a survivor (run ``full_signoff_three``), which the same
+  argument covers, since either fault changes only the forwarded bit.
 
 Known weaknesses
 ----------------
