@@ -126,7 +126,11 @@ M7 at the edge, where its via's M6 landing overlaps the obstruction. The
 main route, the ECO stage and the route retry all ended on the same marker.
 Sign-off's LVS and DRC (on 344 of 1,716 windows) passed, since the
 obstruction covers no metal of the partition's at that spot, but its
-routing check reads the router's marker.
+routing check reads the router's marker. A scratch route retry on this
+run's ECO database, with 0.4 um strips of M7 obstruction over the
+partitions' side edges, took 45 passes and ended on the same short, now
+from 262.224 to 262.571 um on M6, so the climb to M7 does not explain it;
+the strips were not committed.
 
 Sign-off's other items pass: IR drop 1.75% (limit 2%), clock slew 41.7 ps,
 LVS, DRC on the windows drawn, power, electrical, bench, mutants (the known

@@ -173,9 +173,9 @@ Open:
   (run `bank_repair_passes`). What is left there is mostly
   `b2_duplicate_reg`, clocked 19 ps before the other B2 registers on the
   same gated tree.
-* The top misses setup by 29.6 ps at SS on 42 endpoints, from a skid
-  buffer's valid flag of the event merges into the event chain's data
-  registers, and the output budget of `evict_data` by 5.7 ps on 10 ports,
+* The top misses setup by 29.6 ps at SS on 42 endpoints, from the event
+  merges' skid buffers into the event chain's data registers and into the
+  eviction columns' data registers, and the output budget of `evict_data` by 5.7 ps on 10 ports,
   where the spare entries' read pointer drives the output selects through
   two buffers of 46 and 47 loads.
 * The top misses hold by 54.0 ps at FF on the arrival inputs and by 59.7
@@ -186,7 +186,11 @@ Open:
   the port registers' leaf past the mean by 42 ps. Balanced to the mean
   instead, the hold at global route went from -62.0 to -54.4 ps (run
   `top_port_balance`). The shift-mode miss at `rst_n` doubled against run
-  `full_signoff_two` (-28.7 ps), for a cause not yet read from the reports.
+  `full_signoff_two` (-28.7 ps): the synchronizer's first stage sits on a
+  leaf that the balance took 35 ps past its target, and the ECO stage's
+  shift-mode repair added two buffers that did not land on this path (why
+  was not read). That leaf also clocks a port register, so the port
+  balance moves it to the mean too (797.8 against 823.5 ps at the tree).
   The top took 4,198 hold buffers against the goal of about 1,100.
 * Sign-off's port window fails at the top (`fill_ready_reg` 51.8 ps after
   the mean at SS, 5 of 851 registers), because the clock balance moved the
@@ -201,7 +205,9 @@ Open:
   and retry: a short on M6 between `net9022` and partition 2's obstruction,
   45 nm inside its left edge, where the route climbs to M7 beside a repair
   buffer in the channel. Sign-off's routing check fails on it; its LVS and
-  DRC pass.
+  DRC pass. A scratch retry on the routed top with M7 kept off the
+  partitions' side edges ended on the same short, now 347 nm long on M6, so
+  the M7 climb is not the cause and the fix is still to be found.
 * The first global-route pass of the top overflows 2,908 (1,352 in run
   `full_signoff_two`), mostly in the spine's top gcell row under
   partitions 0 and 1, where commit 850cedd holds the fill port's wait
