@@ -21,6 +21,9 @@ foreach corner {slow fast} kit_corner {SS FF} {
 # every net of the block. The routed wires are extracted in a session of
 # their own, so this session keeps them as the router left them.
 file mkdir $out/eco
+# Written where the stage's route stops on a pin without an access point
+set stopped_file $out/eco/route_stopped.txt
+file delete $stopped_file
 set route_spef $out/eco/7_route.spef
 file delete $route_spef
 set extraction [list \
@@ -251,51 +254,29 @@ foreach net [$block getNets] {
     }
 }
 
-# A pin without an access point
-# In run bank_fourth_tree the route stopped in its second pass with
-# DRT-1231 on b2_window[5]_reg/D, a net the ECO had not touched, and in a
-# trial of the partition's stage on u_event_queue.entry_data[119]_reg/SI.
-# Routing every signal net again took longer than the whole stage. The
-# nets on the named cell lose their wires too, and the route starts again,
-# up to eco_access_retries times.
-if {![info exists eco_access_retries]} {
-    set eco_access_retries 4
-}
-for {set attempt 0} {1} {incr attempt} {
-    # The error's own message holds only its code: the pin is read from the
-    # router's log, which tee keeps.
-    set route_log ""
-    if {![catch {tee -variable route_log [list detailed_route -output_drc $out/reports/eco_drt_violations.rpt \
-            -droute_end_iter $route_iterations -verbose 1]} message]} {
-        break
-    }
-    if {![string match *DRT-1231* $message] || $attempt >= $eco_access_retries} {
+# A pin without an access point (flow/lib/pin_access.tcl)
+# A route started again in the session that the router stopped in left
+# markers that a session of its own then cleared: in run bank_setup_skew the
+# partition's route, started again once after DRT-1231, ended with 64
+# markers, which the route retry stage routed to none; in run
+# full_signoff_four the top's, started again four times, stalled at 3,599
+# markers from its fourth pass on. The stage therefore routes once. On
+# DRT-1231 the named cell's nets lose their wires, the database is written
+# with its route unfinished and the cell named in eco/route_stopped.txt,
+# and the route retry stage (flow/route_retry.tcl) routes it in sessions of
+# its own.
+source flow/lib/pin_access.tcl
+file delete $out/reports/eco_drt_violations.rpt
+set route_log ""
+set route_stopped {}
+if {[catch {tee -variable route_log [list detailed_route -output_drc $out/reports/eco_drt_violations.rpt \
+        -droute_end_iter $route_iterations -verbose 1]} message]} {
+    if {![string match *DRT-1231* $message]} {
         error $message
     }
-    if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $route_log -> inst_name]} {
-        error "eco: no pin named by $message in the router's log"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: no instance $inst_name, named in: $message"
-    }
-    set unwired_here {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        lappend unwired_here [$net getName]
-        # A net routed again from nothing gets its own rule back.
-        set index [lsearch -exact $ndr_rules $net]
-        if {$index >= 0 && $index % 2 == 0} {
-            $net setNonDefaultRule [lindex $ndr_rules [expr {$index + 1}]]
-            set ndr_rules [lreplace $ndr_rules $index [expr {$index + 1}]]
-        }
-    }
-    puts "eco: $message on [$inst getName]; [llength $unwired_here] nets of [$inst getName] unwired ([join $unwired_here {, }]), route again"
+    lassign [unwire_access_cell $block $route_log $message] inst_name unwired_here
+    set route_stopped $inst_name
+    puts "eco: $message on $inst_name; [llength $unwired_here] nets of $inst_name unwired ([join $unwired_here {, }]); the route retry stage routes the block in a session of its own"
 }
 foreach {net rule} $ndr_rules {
     $net setNonDefaultRule $rule
@@ -303,6 +284,13 @@ foreach {net rule} $ndr_rules {
 # Markers that the route leaves are routed again in a session of its own
 # (flow/route_retry.tcl), which reads this database and the report.
 write_db $out/7_eco.odb
+if {[llength $route_stopped]} {
+    set handle [open $stopped_file w]
+    puts $handle $route_stopped
+    close $handle
+    puts "eco: route stopped on DRT-1231 at $route_stopped; no timing on the unfinished route"
+    exit 0
+}
 
 # Timing on the routed ECO
 # Extracted after the database is written, for the same reason as above.
