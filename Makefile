@@ -236,7 +236,7 @@ early-sack_cache: build/sack_cache/synth.v
 # CI: the partition through global placement with its checks, and the early
 # sign-off of both levels
 .PHONY: ci-flow ci-early
-ci-flow: check-floorplan check-floorplan-fails
+ci-flow: check-floorplan check-floorplan-fails pin-access-test
 ci-early: early-sack_bank early-sack_cache
 
 FORCE:

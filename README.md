@@ -288,8 +288,9 @@ CI runs it through `.ci/run`, which first checks and installs what it needs.
 It runs the testbench, its mutants and coverage through `signoff run` on the
 top, the testbench on the RTL with the select register check and that
 check's bad input, the partition's flow through global placement with its
-own checks, the floorplan and scan check, and `signoff run --early` on each
-level.
+own checks, the floorplan and scan check, the test of the route stages'
+pin access handling (`make pin-access-test`, with its bad inputs), and
+`signoff run --early` on each level.
 
 Other targets: `make sack_bank-final`, `make sack_cache-final` (a level to
 its final database and GDS), `make sack_bank-views` (the partition's views
