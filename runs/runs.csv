@@ -58,3 +58,5 @@ top_edge_columns,sack_cache,global route from run full_signoff_three's clock tre
 bank_setup_skew,sack_bank,ECO stage and route retry on run full_signoff_four's routed partition with later clocks on the B2 capture registers (scratch),-5.0,-7,9.6,not run,0 router markers after the route retry,15648
 full_signoff_four bank,sack_bank,make signoff from an empty build folder at commit 81b2baf: partition sign-off and the NACK ECO's partition,-24.8,-86,9.6,8 extra passes at global route,0 router markers,15648
 full_signoff_four top,sack_cache,make signoff from an empty build folder at commit 81b2baf: top to its route retry after the ECO stage's route (stopped on DRT-1231),-59.0 at global route,-579 at global route,-67.1 at global route,2531 first pass; 8 extra passes,0 markers after the main route; 3599 after the ECO stage,167264
+full_signoff_five bank,sack_bank,make signoff from an empty build folder at commit 9d0a02c: partition sign-off and the NACK ECO's partition,-5.0,-7,9.6,8 extra passes at global route,0 router markers after the route retry,15648
+full_signoff_five top,sack_cache,make signoff from an empty build folder at commit 9d0a02c: top sign-off and the NACK ECO's top,-76.6,-111,-44.0,1805 first pass; 7 and 4 extra passes,0 router markers,167265

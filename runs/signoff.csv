@@ -3,65 +3,65 @@ sack_bank,bench_arrival_rate_pct,100
 sack_bank,bench_cycles,15947
 sack_bank,bench_idle_eviction_cycles,10
 sack_bank,bench_idle_latency_cycles,12
-sack_bank,cell_area_um2,4536.92
+sack_bank,cell_area_um2,4539.4
 sack_bank,core_area_um2,15111.4
 sack_bank,die_area_um2,15648.1
 sack_bank,excepted_endpoints,0
 sack_bank,exceptions,3
-sack_bank,hold_slack_ns,0.009628
+sack_bank,hold_slack_ns,0.009597
 sack_bank,period_ns,0.84
-sack_bank,power_mw,28.8906
-sack_bank,setup_slack_ns,-0.024831
+sack_bank,power_mw,28.8958
+sack_bank,setup_slack_ns,-0.004958
 sack_bank,synth_cells,23369
 sack_bank,timed_endpoints,27406
-sack_bank,wire_length_um,213101
+sack_bank,wire_length_um,213134
 sack_bank_eco,bench_arrival_rate_pct,100
 sack_bank_eco,bench_cycles,15947
 sack_bank_eco,bench_idle_eviction_cycles,10
 sack_bank_eco,bench_idle_latency_cycles,12
-sack_bank_eco,cell_area_um2,4541.17
+sack_bank_eco,cell_area_um2,4543.65
 sack_bank_eco,core_area_um2,15111.4
 sack_bank_eco,die_area_um2,15648.1
 sack_bank_eco,excepted_endpoints,0
 sack_bank_eco,exceptions,3
 sack_bank_eco,hold_slack_ns,0.009506
 sack_bank_eco,period_ns,0.84
-sack_bank_eco,power_mw,28.9001
-sack_bank_eco,setup_slack_ns,-0.025393
+sack_bank_eco,power_mw,28.9052
+sack_bank_eco,setup_slack_ns,-0.00537
 sack_bank_eco,synth_cells,23370
 sack_bank_eco,timed_endpoints,27422
-sack_bank_eco,wire_length_um,213795
+sack_bank_eco,wire_length_um,213829
 sack_cache,bench_arrival_rate_pct,100
 sack_cache,bench_cycles,15947
 sack_cache,bench_idle_eviction_cycles,10
 sack_cache,bench_idle_latency_cycles,12
-sack_cache,cell_area_um2,6870.05
+sack_cache,cell_area_um2,6905.93
 sack_cache,core_area_um2,165457
 sack_cache,die_area_um2,167265
 sack_cache,excepted_endpoints,340
 sack_cache,exceptions,15
-sack_cache,hold_slack_ns,-0.059677
+sack_cache,hold_slack_ns,-0.04397
 sack_cache,max_delays_ns,2.84
 sack_cache,period_ns,0.84
-sack_cache,power_mw,242.298
-sack_cache,setup_slack_ns,-0.029582
+sack_cache,power_mw,242.486
+sack_cache,setup_slack_ns,-0.076643
 sack_cache,synth_cells,27283
 sack_cache,timed_endpoints,47178
-sack_cache,wire_length_um,623388
+sack_cache,wire_length_um,626926
 sack_cache_eco,bench_arrival_rate_pct,100
 sack_cache_eco,bench_cycles,15947
 sack_cache_eco,bench_idle_eviction_cycles,10
 sack_cache_eco,bench_idle_latency_cycles,12
-sack_cache_eco,cell_area_um2,6870.05
+sack_cache_eco,cell_area_um2,6905.93
 sack_cache_eco,core_area_um2,165457
 sack_cache_eco,die_area_um2,167265
 sack_cache_eco,excepted_endpoints,340
 sack_cache_eco,exceptions,15
-sack_cache_eco,hold_slack_ns,-0.059677
+sack_cache_eco,hold_slack_ns,-0.04397
 sack_cache_eco,max_delays_ns,2.84
 sack_cache_eco,period_ns,0.84
-sack_cache_eco,power_mw,242.372
-sack_cache_eco,setup_slack_ns,-0.029582
+sack_cache_eco,power_mw,242.565
+sack_cache_eco,setup_slack_ns,-0.076643
 sack_cache_eco,synth_cells,27283
 sack_cache_eco,timed_endpoints,47242
-sack_cache_eco,wire_length_um,623388
+sack_cache_eco,wire_length_um,626926
