@@ -153,3 +153,35 @@ if {[info exists seed_spine_words]} {
         puts "port seeds: $count instances of $pattern in the spine under the pins of $bus"
     }
 }
+
+# Single registers held in the spine under their port's pin
+# (seed_spine_cells: pairs of an instance and the pin whose x it takes). Each
+# stands in the spine's fifth row from the top, below the rows of
+# seed_spine_words. In run full_signoff_five the placer put fill_ready_reg in
+# the north strip beside its pin, while the fill port's registers and the
+# logic of its next value stand in the spine: fill_valid ran from its pin
+# down to that logic and back up to the register, and missed setup by
+# 76.6 ps at SS in sign-off. In the spine, fill_valid runs down once, as it
+# does into u_fill.port_valid_reg (16.3 ps of setup slack in that run), and
+# the register's own output path to fill_ready had 161.2 ps of slack.
+if {[info exists seed_spine_cells]} {
+    foreach {name pin} $seed_spine_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "port seeds: no instance $name"
+        }
+        set bterm [$block findBTerm $pin]
+        if {$bterm eq "NULL"} {
+            error "port seeds: no pin $pin for $name"
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {$upper_bottom - $margin - 5 * $row_height}]
+        lassign [seed_snap $x $y] x y
+        $inst setOrient [dict get $row_orients $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend seeded $inst
+        puts "port seeds: $name in the spine under $pin at [format %.1f [expr {double($x) / $dbu}]] [format %.1f [expr {double($y) / $dbu}]] um"
+    }
+}

@@ -14,6 +14,45 @@
 # the stage then routes every net again from scratch. That last route keeps
 # the error: the stage still stops if it cannot end with no overflow.
 
+# Scan lockup latches into the partitions on the partitions' clock pins
+# (levels that set lockup_partition_clock). Each latch that leads a top chain
+# into a partition (scan_lockup_PARTITION_in, transparent while the clock is
+# low) was clocked from the top's register tree, which is balanced to the
+# partitions' registers and so comes about their insertion delay after the
+# partition's clock pin: it opened half a cycle before the partition's first
+# scan flop captured, less the partition's whole insertion, and missed setup
+# by 15.9 ps at SS into u_bank3/scan_in[0] in the sign-off of run
+# full_signoff_five. On the net of the partition's clock pin, beside which
+# it stands, it opens that much earlier, and the partition's flop still
+# captures before the latch opens again half a cycle later, since the
+# partition's insertion (206 to 341 ps at SS) is less than half the period.
+# The latch's input keeps its hold margin: the top's flop launches the next
+# bit after the latch has closed on the partition's clock edge.
+if {[info exists lockup_partition_clock] && $lockup_partition_clock} {
+    set lockup_moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^scan_lockup_(.+)_in$} [$inst getName] -> partition]} continue
+        set target [[ord::get_db_block] findInst $partition]
+        if {$target eq "NULL" || ![[$target getMaster] isBlock]} {
+            error "lockup clocks: [$inst getName] names no partition"
+        }
+        set clock_net [[$target findITerm clk] getNet]
+        if {$clock_net eq "NULL"} {
+            error "lockup clocks: $partition/clk is on no net"
+        }
+        set latch_clock [$inst findITerm CLK]
+        puts "lockup clocks: [$inst getName] from [[$latch_clock getNet] getName] to [$clock_net getName]"
+        $latch_clock disconnect
+        $latch_clock connect $clock_net
+        incr lockup_moved
+    }
+    if {!$lockup_moved} {
+        error "lockup clocks: no lockup latch into a partition"
+    }
+    estimate_parasitics -global_routing
+    read_constraints constraints/$level/func.sdc
+}
+
 source flow/lib/shift_paths.tcl
 if {[info exists grt_max_wire_length]} {
     repair_design -max_wire_length $grt_max_wire_length
@@ -32,6 +71,29 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 global_route -start_incremental
 estimate_parasitics -placement
+# Hold of the asynchronous reset inputs as the shift mode times them
+# (levels that set grt_shift_hold_inputs, pairs of port and clock). The
+# functional constraints give these inputs no hold check, since they enter
+# two-flop synchronizers; in shift mode test_mode passes them to the logic
+# from the mean clock arrival. Each such port gets the shift mode's minimum
+# input delay and loses its hold exception for this repair. The reference
+# pin that at_mean_arrival adds then applies to its maximum delay too, and
+# the port's bound of one period (set_max_delay -ignore_clock_latency) read
+# -91.6 ps on rst_n, so the ECO stage's repair of these paths put in no
+# buffer and rst_n missed hold by 35.4 ps at SS in shift mode in the
+# sign-off of run full_signoff_five. Their setup is therefore left out of
+# this session's repair (set_false_path -setup below); the committed SDC
+# keeps the bound, which sign-off checks, and the constraints are read again
+# at the end of this file.
+if {[info exists grt_shift_hold_inputs]} {
+    foreach {port clock} $grt_shift_hold_inputs {
+        set pin [get_ports $port]
+        unset_path_exceptions -hold -from $pin
+        set_input_delay -min 0 {*}[at_mean_arrival $clock] $pin
+        # Repair session only: the bound above stays in the SDC for sign-off
+        set_false_path -setup -from $pin
+    }
+}
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_passes $grt_repair_passes \
     -max_buffer_percent $hold_buffer_percent
 detailed_placement

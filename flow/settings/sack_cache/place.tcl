@@ -19,6 +19,9 @@ set seed_words {{^u_evict_port\.g_spare\.entry\\?\[([0-9]+)\\?\]_reg$} evict_dat
 # The fill port's wait registers in the spine's top rows under the pins of
 # their bits of fill_data (see port_seeds.tcl, run top_select_trial)
 set seed_spine_words {{^u_fill\.wait_data\\?\[([0-9]+)\\?\]_reg$} fill_data 192}
+# The fill port's ready register in the spine beside the logic of its next
+# value, under the fill_ready pin (see port_seeds.tcl)
+set seed_spine_cells {fill_ready_reg fill_ready}
 
 # Port buffers (see the placement stage)
 set port_buffer BUFx4_ASAP7_75t_R

@@ -31,6 +31,12 @@ set grt_repair_passes 10
 # top_first_signoff lay on long buffered nets (wire9198/A at 1,055 ps).
 set grt_max_wire_length 150
 
+# Scan lockup latches into the partitions clocked on the partitions' clock
+# pins, and the reset inputs' hold in shift mode repaired on the global
+# routes (see flow/lib/grt_repair.tcl)
+set lockup_partition_clock 1
+set grt_shift_hold_inputs {rst_n clk hresetn hclk}
+
 # Detailed route
 set bottom_routing_layer M2
 set top_routing_layer M7
