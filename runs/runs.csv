@@ -60,3 +60,4 @@ full_signoff_four bank,sack_bank,make signoff from an empty build folder at comm
 full_signoff_four top,sack_cache,make signoff from an empty build folder at commit 81b2baf: top to its route retry after the ECO stage's route (stopped on DRT-1231),-59.0 at global route,-579 at global route,-67.1 at global route,2531 first pass; 8 extra passes,0 markers after the main route; 3599 after the ECO stage,167264
 full_signoff_five bank,sack_bank,make signoff from an empty build folder at commit 9d0a02c: partition sign-off and the NACK ECO's partition,-5.0,-7,9.6,8 extra passes at global route,0 router markers after the route retry,15648
 full_signoff_five top,sack_cache,make signoff from an empty build folder at commit 9d0a02c: top sign-off and the NACK ECO's top,-76.6,-111,-44.0,1805 first pass; 7 and 4 extra passes,0 router markers,167265
+handoff_five,both,make handoff and flat-timing-eco on the databases of run full_signoff_five (commit 9d0a02c): the four hand-off folders written,-76.6 (ECO flat; as frozen),-292 (ECO flat),-44.0 (ECO flat),not run,not run,not measured

@@ -36,7 +36,9 @@ records the run, `signoff run --only slack,clocks,routing` on the same top
 reads open on slack alone, with clocks and routing passing. The ECO top reads the same (its frozen check passes). The records of all runs are in `runs/`
 (`runs/full_signoff_five.rst` for this one). Release 1.0 (annotated tag
 `v1.0`) is this run, with the design not signed off and its open items
-listed below; `make handoff` was not run on its databases. Testbench, mutant and
+listed below. `make handoff` ran on its databases after the run and wrote
+the frozen and ECO hand-off folders of both levels, with the ECO design's
+flat sessions (`runs/handoff_five.rst`). Testbench, mutant and
 coverage figures come from the same run's bench. Timing rests on the
 SRAMs' typical-only view with a 10% derate, so every path through an SRAM
 is an estimate. Where an earlier run gave another figure, the table gives
@@ -167,11 +169,10 @@ Closed:
 * `make handoff` writes the frozen and ECO views of both levels (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each
   mode, pin order, the partition's port budget tables and the flat timing
-  reports) from the databases of runs `bank_fifth_route`, `top_eco_two`
-  and the NACK ECO; it ran at commit 9bd0b92 after the flat sessions of
-  both designs. It was not run on the databases of run
-  `full_signoff_five`, so the views in hand are those of the earlier
-  databases, with their misses.
+  reports). It ran on the databases of run `full_signoff_five`, after the
+  ECO design's four flat sessions (`make flat-timing-eco`), and wrote all
+  four folders (`runs/handoff_five.rst`); the views carry that run's
+  misses.
 * The ECO copies of the RTL, bench and cases now follow the frozen files
   by content: the copy that the ECO configurations read had been left
   older than commits 98484c9 and dbabfae, so the first run of the ECO
