@@ -56,7 +56,16 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call meas
 .NOTPARALLEL: measure port-skew flat-timing
 
 port-skew: $(addprefix port-skew-,$(FLAT_CORNERS))
-flat-timing: $(foreach mode,$(FLAT_MODES),$(addprefix flat-timing-$(mode)-,$(FLAT_CORNERS)))
+# Every session runs even after one has failed, and the target fails at
+# the end: in run full_signoff_five the first session's verdict (functional
+# mode at SS) stopped the target, and the other three sessions ran only by
+# hand afterwards.
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(addprefix flat-timing-$(mode)-,$(FLAT_CORNERS)))
+flat-timing:
+	status=0; for session in $(FLAT_SESSIONS); do \
+		$(MAKE) --no-print-directory $$session || status=1; \
+	done; \
+	exit $$status
 measure: slvt-share-sack_bank slvt-share-sack_cache utilization-sack_bank utilization-sack_cache channels \
 	port-skew flat-timing
 
