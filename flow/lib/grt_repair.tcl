@@ -29,6 +29,10 @@
 # The latch's input keeps its hold margin: the top's flop launches the next
 # bit after the latch has closed on the partition's clock edge.
 if {[info exists lockup_partition_clock] && $lockup_partition_clock} {
+    # The two nets of each latch are routed again incrementally, so that the
+    # parasitics of the global routes stay consistent for the repairs below
+    # (EST-0104 otherwise).
+    global_route -start_incremental
     set lockup_moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^scan_lockup_(.+)_in$} [$inst getName] -> partition]} continue
@@ -49,6 +53,7 @@ if {[info exists lockup_partition_clock] && $lockup_partition_clock} {
     if {!$lockup_moved} {
         error "lockup clocks: no lockup latch into a partition"
     }
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     read_constraints constraints/$level/func.sdc
 }
