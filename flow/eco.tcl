@@ -122,8 +122,7 @@ if {[info exists eco_skew_rounds]} {
     source flow/lib/setup_skew.tcl
     hold_clock_tree $block 0
     setup_skew $eco_skew_rounds $eco_skew_buffer $eco_skew_delay_slow $eco_skew_delay_fast \
-        $eco_skew_setup_reserve $eco_skew_hold_reserve 200 \
-        [expr {[info exists eco_skew_target] ? $eco_skew_target : 0}]
+        $eco_skew_setup_reserve $eco_skew_hold_reserve
     hold_clock_tree $block 1
     report_worst_slack -max
     # The sizing once more, on the endpoints that the later clocks left

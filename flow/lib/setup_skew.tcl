@@ -19,24 +19,10 @@
 # Timing is read again after each round, so a register may take a second
 # buffer in a later round. Clock gates, macros and ports are left.
 #
-# A register whose launch or hold room is too small for a buffer (run
-# full_signoff_five left b2_window[86], [5], [118] and [75] so, with 17.4,
-# 10.4, 9.3 and 0.9 ps of launch room against a BUFx2's 18 to 32 ps at SS,
-# and b2_window[86] missed setup by 5.0 ps in sign-off) may instead move its
-# clock pin to another leaf of the same tree (levels that set
-# skew_retap_radius): a net driven by a buffer below the same clock gate or
-# root, through buffers only, within skew_retap_radius um of the pin, that
-# clocks other registers later by at least the miss plus target and at most
-# the launch room less setup_reserve and the hold room less hold_reserve
-# (arrivals at SS; the hold cost is taken as the SS step, above its FF
-# delay). The least such step is taken.
-#
-# setup_skew rounds buffer delay_slow delay_fast setup_reserve hold_reserve ?limit? ?target?
+# setup_skew rounds buffer delay_slow delay_fast setup_reserve hold_reserve ?limit?
 #   delay_slow, delay_fast  the buffer's delay on one register's clock pin at
 #                           SS and FF, in ps, taken as the cost of a buffer
-#   target                  setup slack in ps that an endpoint is brought to;
-#                           endpoints below it are taken (default 0)
-# Returns the number of buffers inserted and clock pins moved.
+# Returns the number of buffers inserted.
 
 proc setup_skew_pins {inst direction} {
     set pins {}
@@ -69,93 +55,16 @@ proc setup_skew_worst {pins property} {
     return $worst
 }
 
-# Nets of the tree below the first driver above net that is not a buffer,
-# reached through buffers only
-proc setup_skew_leaf_nets {net} {
-    set root $net
-    while {1} {
-        set driver [$root getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} break
-        set up [[$inst findITerm A] getNet]
-        if {$up eq "NULL"} break
-        set root $up
-    }
-    set nets {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        lappend nets $current
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} {
-                lappend pending $out
-            }
-        }
-    }
-    return $nets
-}
-
-# Moves inst's clock pin to a later leaf of its tree; returns the step in ps,
-# or "" where no leaf fits
-proc setup_skew_retap {inst need most} {
-    global skew_retap_radius
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set name [$inst getName]
-    set own [get_property [get_pins $name/CLK] arrival_max_rise]
-    lassign [$clock_pin getAvgXY] ok x y
-    set radius [expr {$skew_retap_radius * 1000}]
-    set best ""
-    foreach candidate [setup_skew_leaf_nets $net] {
-        if {$candidate eq $net} continue
-        set driver [$candidate getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        lassign [$driver getAvgXY] ok dx dy
-        if {abs($dx - $x) + abs($dy - $y) > $radius} continue
-        set latest ""
-        foreach load [$candidate getITerms] {
-            if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "CLK"} continue
-            set load_inst [$load getInst]
-            if {[string match ICG* [[$load_inst getMaster] getName]] || [[$load_inst getMaster] isBlock]} continue
-            set arrival [get_property [get_pins [$load_inst getName]/CLK] arrival_max_rise]
-            if {$arrival eq "" || $arrival eq "INF"} continue
-            if {$latest eq "" || $arrival > $latest} {
-                set latest $arrival
-            }
-        }
-        if {$latest eq ""} continue
-        set step [expr {$latest - $own}]
-        if {$step < $need || $step > $most} continue
-        if {$best eq "" || $step < $best_step} {
-            set best $candidate
-            set best_step $step
-        }
-    }
-    if {$best eq ""} {
-        return ""
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts [format "setup_skew: %s/CLK from %s to %s, %.1f ps later" $name [$net getName] [$best getName] $best_step]
-    return $best_step
-}
-
-proc setup_skew {rounds buffer delay_slow delay_fast setup_reserve hold_reserve {limit 200} {target 0}} {
+proc setup_skew {rounds buffer delay_slow delay_fast setup_reserve hold_reserve {limit 200}} {
     set block [ord::get_db_block]
     if {[[ord::get_db] findMaster $buffer] eq "NULL"} {
         error "setup_skew: no master $buffer"
     }
     set inserted 0
     set index 0
-    set retapped {}
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 \
-            -slack_max [expr {$target - 0.001}] -sort_by_slack]
+            -slack_max -0.001 -sort_by_slack]
         if {![llength $ends]} {
             puts "setup_skew: round $round, no endpoint misses setup"
             break
@@ -191,17 +100,6 @@ proc setup_skew {rounds buffer delay_slow delay_fast setup_reserve hold_reserve 
             set name [$inst getName]
             if {($launch ne "" && $launch - $delay_slow < $setup_reserve)
                     || ($hold ne "" && $hold - $delay_fast < $hold_reserve)} {
-                if {[info exists ::skew_retap_radius] && ![dict exists $retapped $name]} {
-                    set most [expr {($launch eq "" ? 1e9 : $launch - $setup_reserve)}]
-                    if {$hold ne ""} {
-                        set most [expr {min($most, $hold - $hold_reserve)}]
-                    }
-                    if {[setup_skew_retap $inst [expr {$target - $slack}] $most] ne ""} {
-                        dict set retapped $name 1
-                        incr placed
-                        continue
-                    }
-                }
                 puts [format "setup_skew: round %d, %s setup %.1f left: launch %s, hold %s" \
                     $round $name $slack $launch $hold]
                 incr left

@@ -22,12 +22,3 @@ set eco_skew_delay_slow 24
 set eco_skew_delay_fast 15
 set eco_skew_setup_reserve 3
 set eco_skew_hold_reserve 10
-
-# Registers with too little room for a buffer take a later leaf of their own
-# tree within this many um instead, and endpoints are brought to 2 ps of
-# setup slack, since sign-off read the partition's worst endpoints about
-# 1 ps worse than this stage (flow/lib/setup_skew.tcl; run
-# full_signoff_five: b2_window[86] -5.4 ps here, -5.0 ps in sign-off, and
-# b3_base[23] passing here, -0.9 ps in sign-off)
-set skew_retap_radius 30
-set eco_skew_target 2
