@@ -61,3 +61,4 @@ full_signoff_four top,sack_cache,make signoff from an empty build folder at comm
 full_signoff_five bank,sack_bank,make signoff from an empty build folder at commit 9d0a02c: partition sign-off and the NACK ECO's partition,-5.0,-7,9.6,8 extra passes at global route,0 router markers after the route retry,15648
 full_signoff_five top,sack_cache,make signoff from an empty build folder at commit 9d0a02c: top sign-off and the NACK ECO's top,-76.6,-111,-44.0,1805 first pass; 7 and 4 extra passes,0 router markers,167265
 handoff_five,both,make handoff and flat-timing-eco on the databases of run full_signoff_five (commit 9d0a02c): the four hand-off folders written,-76.6 (ECO flat; as frozen),-292 (ECO flat),-44.0 (ECO flat),not run,not run,not measured
+bank_retap_trial,sack_bank,make signoff-bank at commit b3325ab from run five's routed partition: ECO stage to views (sign-off not run),-33.7,-1240,-8.9,not run,0 router markers after the route retry,15648
