@@ -22,7 +22,7 @@ Result
 ------
 
 The stage put 48 clock buffers (20 in run ``full_signoff_five``) and moved
-seven clock pins::
+seven clock pins, among them::
 
     setup_skew: b2_window\[5\]_reg/CLK from clknet_leaf_11_u_lookup.data_clk to clknet_leaf_6_u_lookup.data_clk, 2.7 ps later
     setup_skew: b3_base\[23\]_reg/CLK from clknet_leaf_14_u_advance.data_clk to clknet_leaf_19_u_advance.data_clk, 5.1 ps later
