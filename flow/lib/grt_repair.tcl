@@ -29,9 +29,11 @@
 # The latch's input keeps its hold margin: the top's flop launches the next
 # bit after the latch has closed on the partition's clock edge.
 if {[info exists lockup_partition_clock] && $lockup_partition_clock} {
-    # The two nets of each latch are routed again incrementally, so that the
-    # parasitics of the global routes stay consistent for the repairs below
-    # (EST-0104 otherwise).
+    # The two nets of each latch are routed again incrementally. The edits
+    # also leave the parasitic estimator with invalid nets that an estimate
+    # from the global routes does not clear, and the repair below then
+    # stopped on EST-0104 (inconsistent parasitics state); an estimate from
+    # the placement clears them, and the global routes' estimate follows.
     global_route -start_incremental
     set lockup_moved 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -54,6 +56,7 @@ if {[info exists lockup_partition_clock] && $lockup_partition_clock} {
         error "lockup clocks: no lockup latch into a partition"
     }
     global_route -end_incremental -allow_congestion
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     read_constraints constraints/$level/func.sdc
 }
