@@ -104,6 +104,16 @@ if {[info exists grt_shift_hold_inputs]} {
 }
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_passes $grt_repair_passes \
     -max_buffer_percent $hold_buffer_percent
+# The reset inputs' setup exceptions of this repair go (with the SDC's own
+# bound, which the constraints read at the end of this file put back):
+# read_sdc adds to the exceptions in force, and with this session's false
+# path left in place the synchronizers' first stages read as unconstrained
+# (check_setup) in run six.
+if {[info exists grt_shift_hold_inputs]} {
+    foreach {port clock} $grt_shift_hold_inputs {
+        unset_path_exceptions -setup -from [get_ports $port]
+    }
+}
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/grt_congestion_repair.rpt
 check_placement -verbose
