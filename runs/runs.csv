@@ -62,3 +62,4 @@ full_signoff_five bank,sack_bank,make signoff from an empty build folder at comm
 full_signoff_five top,sack_cache,make signoff from an empty build folder at commit 9d0a02c: top sign-off and the NACK ECO's top,-76.6,-111,-44.0,1805 first pass; 7 and 4 extra passes,0 router markers,167265
 handoff_five,both,make handoff and flat-timing-eco on the databases of run full_signoff_five (commit 9d0a02c): the four hand-off folders written,-76.6 (ECO flat; as frozen),-292 (ECO flat),-44.0 (ECO flat),not run,not run,not measured
 bank_retap_trial,sack_bank,make signoff-bank at commit b3325ab from run five's routed partition: ECO stage to views (sign-off not run),-33.7,-1240,-8.9,not run,0 router markers after the route retry,15648
+top_signoff_six,sack_cache,make signoff-top at commit 8da4cc3 from run five's partition and top grid: top sign-off and own checks (NACK ECO top not run),-3.7,-4,-38.8,not measured; 12 GRT extra-pass lines at global route,0 router markers after the route fix,167265

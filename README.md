@@ -9,9 +9,9 @@ missing ones are retransmitted. It takes one arrival per cycle at 1.19 GHz
 partition (`sack_bank`, four SRAMs each) around the shared top logic
 (`sack_cache`).
 
-![Routed top](doc/images/sack_cache_route.png)
+![Routed top](runs/images/top_signoff_six.png)
 
-The routed top (`sack_cache`, run `full_signoff_five`): two rows of four
+The routed top (`sack_cache`, run `top_signoff_six`): two rows of four
 partitions face each other across the 42 um spine, which holds the shared
 logic and most of its wiring. Arrivals and events enter at the spine's west
 end, the fill and eviction ports lie on the north edge, and the AHB-Lite
@@ -19,6 +19,22 @@ and scan ports on the south edge, and the north and south wires reach the
 spine through the channels beside partitions 1 and 2 (and 5 and 6).
 
 ## Targets and results
+
+**Top figures from run `top_signoff_six`** (`make signoff-top` at commit
+8da4cc3 on run `full_signoff_five`'s partition and top grid, whose inputs
+are unchanged; `runs/top_signoff_six.rst`): the top's setup is -3.7 ps at
+SS on 2 clock gate enables (-76.6 ps in run five; `fill_valid` into
+`fill_ready_reg` now passes), hold passes at SS in both modes (`rst_n` in
+shift mode now passes) and misses by 38.8 ps at FF and 22.2 ps at TT on
+the arrival inputs, routing, DRC, LVS, clocks, IR (0.57%) and 26 checks
+pass, and the verdict is FAIL on the levels check alone, because that run
+did not run the partition's sign-off on the same GDS (not a design
+figure). Own checks there: port window 14 of 9,151 registers outside (up
+to 44.2 ps), flat timing SS setup -12.2 ps, FF hold -38.8 ps, shift FF
+hold -32.1 ps, scan flush, SLVT (1.19%) and four-state reset pass. The
+table and the text below still give run `full_signoff_five`'s figures
+(partition, ECO partition and ECO top are from that run only); where the
+top's differ, this paragraph rules.
 
 Every figure in the table comes from run `full_signoff_five`: one `make
 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 9d0a02c with an
