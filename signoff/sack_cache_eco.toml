@@ -53,6 +53,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# hresetn is released synchronously to hclk and keeps the bus inputs' budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+
 # Partitions and their SRAMs
 # The levels check reads the patched partition's own whole run.
 [[macro]]
@@ -73,9 +79,9 @@ model = ["build/eco/tb/models/fakeram_256x64.sv"]
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous pins, each synchronized in its own domain for assertion and release"
+reason = "the core reset is an asynchronous pin, synchronized to clk for assertion and release"
 
 # AHB-Lite request into the core
 [[crossing]]
@@ -97,7 +103,7 @@ reason = "acknowledge level of the handshake and the core's ready level, each in
 [[crossing]]
 scheme = "qualified"
 from = ["read_data*"]
-reason = "read word held by the core until the request falls, and loaded into ahb_hrdata only after the synchronized acknowledge"
+reason = "read word without reset, loaded only at an access and held until the request falls, and loaded into ahb_hrdata only after the synchronized acknowledge"
 
 # Scan
 [[inserted]]

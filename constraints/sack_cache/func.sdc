@@ -92,21 +92,22 @@ if {[info exists ::flow_scan_enable_free]} {
 }
 
 # Resets
-# rst_n and hresetn are asynchronous and enter through two-flop
-# synchronizers. Each is referred to its synchronizer's clock and bounded to
-# one period of it, so that the pin reaches the first stage well inside the
-# resolution cycle, and its hold check is dropped because no clock launches
-# it. Their input delays name the clock alone, without the reference pin of
-# the port budgets, because the bound ignores clock latency and would
-# otherwise start at the mean register arrival.
+# rst_n is asynchronous and enters through a two-flop synchronizer. It is
+# referred to clk and bounded to one period, so that the pin reaches the first
+# stage well inside the resolution cycle, and its hold check is dropped
+# because no clock launches it. The input delay names the clock alone,
+# without the reference pin of the port budgets, because the bound ignores
+# clock latency and would otherwise start at the mean register arrival.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay 840 -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous core reset: no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
-# Asynchronous fabric reset: no hold relation to hclk
-set_false_path -hold -from [get_ports hresetn]
+
+# hresetn is released synchronously to hclk, as AHB-Lite requires, and the
+# slave leaves reset on the first edge after the release, so the pin keeps
+# the bus inputs' budget.
+set_input_delay {*}$fabric -max 900 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings
 # The AHB-Lite request and acknowledge cross through two-flop

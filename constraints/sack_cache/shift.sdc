@@ -11,7 +11,16 @@ set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Test controls held for shifting
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# scan_en is held at the scan flops' own SE pins rather than at the port. It
+# also drives the test enable of every clock gate, and a constant there stops
+# the clock in static timing, which would leave every register behind a gate
+# untimed. The gates' test enables are timed from the port's budget instead.
+set_case_analysis 1 [get_ports test_mode]
+set scan_enables {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    lappend scan_enables [get_full_name $flop]/SE
+}
+set_case_analysis 1 [get_pins $scan_enables]
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -22,7 +31,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
-set core_inputs [get_ports {arr_valid arr_data[*] evt_ready fill_valid fill_data[*] evict_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {scan_en arr_valid arr_data[*] evt_ready fill_valid fill_data[*] evict_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {arr_credit evt_valid evt_data[*] fill_ready evict_valid evict_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[8]}]
 set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[8]}]

@@ -173,10 +173,11 @@ module top_registers (
     endcase
   end
 
+  // The read word has no reset: it is loaded only at an access and read by
+  // the fabric side only under the handshake, so a core reset that meets a
+  // read leaves the word that the access loaded.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (access && !request_write) begin
+    if (access && !request_write) begin
       read_data <= read_value;
     end
   end

@@ -34,12 +34,16 @@ module top_reset (
   assign port_rst_n = early_rst_n & spine_rst_n;
 
   // Fabric domain
+  // The slave enters reset through the synchronizer, two to three hclk edges
+  // after hresetn falls, but leaves it at the first hclk edge after hresetn
+  // rises: AHB-Lite releases HRESETn synchronously to HCLK, and a master may
+  // start a transfer in the first cycle after the release.
   sack_sync u_fabric_sync (
     .clk      (hclk),
     .data_in  (hresetn),
     .data_out (fabric_sync_n)
   );
 
-  assign fabric_rst_n = test_mode ? hresetn : fabric_sync_n;
+  assign fabric_rst_n = test_mode ? hresetn : hresetn | fabric_sync_n;
 
 endmodule

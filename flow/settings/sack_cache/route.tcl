@@ -32,10 +32,11 @@ set grt_repair_passes 10
 set grt_max_wire_length 150
 
 # Scan lockup latches into the partitions clocked on the partitions' clock
-# pins, and the reset inputs' hold in shift mode repaired on the global
-# routes (see flow/lib/grt_repair.tcl)
+# pins, and the core reset's hold in shift mode repaired on the global
+# routes (see flow/lib/grt_repair.tcl). hresetn has its hold check in the
+# functional constraints.
 set lockup_partition_clock 1
-set grt_shift_hold_inputs {rst_n clk hresetn hclk}
+set grt_shift_hold_inputs {rst_n clk}
 
 # Detailed route
 set bottom_routing_layer M2
