@@ -22,8 +22,9 @@ set eco_slew_margin 15
 
 # Reset inputs whose shift-mode hold the stage repairs (port and clock):
 # rst_n missed hold into its synchronizer by 32.8 ps at FF in shift mode in
-# the sign-off of run top_eco_two (see flow/eco.tcl)
-set eco_shift_hold_inputs {rst_n clk hresetn hclk}
+# the sign-off of run top_eco_two (see flow/eco.tcl). hresetn has its hold
+# check in the functional constraints.
+set eco_shift_hold_inputs {rst_n clk}
 
 # Rounds of hold_finish.tcl after each hold repair: a BUFx2 gives about 8
 # to 10 ps at FF, and rst_n in shift mode needs about 47 ps with the margin.
