@@ -264,7 +264,9 @@ already exercises the case.
        outputs at an instant unrelated to the clock of the neighbour that
        samples them, and no timing check covered it.
      - serious
-     - Both resets are synchronized for assertion and release. Ready and
+     - Both resets are synchronized for assertion, and the core reset for
+       release too. The fabric reset is released at the first ``hclk`` edge
+       after ``hresetn`` rises, which AHB-Lite makes synchronous. Ready and
        credit outputs go low one cycle before the logic behind them is reset.
      - constraints (every reset path is timed, no asynchronous reset arc),
        test=core_reset

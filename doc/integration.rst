@@ -44,15 +44,22 @@ must not declare the two clocks as clock groups, which would remove those
 bounds. Each reset is sampled by its own clock, so
 ``clk`` must run while ``rst_n`` is low and ``hclk`` while ``hresetn`` is low.
 ``clk`` must also keep running after a core reset ends, because the banks
-clear their lines on it.
+clear their lines on it. ``hclk`` may stop while no AHB-Lite access is in
+progress. The ``clk`` period must be shorter than the ``hclk`` period,
+because the slave's wait after a fabric reset is counted in ``hclk`` cycles
+and must cover an acknowledge that the core raises in ``clk`` cycles
+(Interface, Fabric reset alone).
 
 Resets
 ------
 
-Both resets are active low and are synchronized inside the block for assertion
-and release, so they can be driven from any source without a timing relation
-to either clock. A reset pulse must last at least four cycles of its own
-clock. ``test_mode`` bypasses both synchronizers and must be 0 in functional
+Both resets are active low. ``rst_n`` is synchronized inside the block for
+assertion and release, so it can be driven from any source without a timing
+relation to ``clk``. ``hresetn`` follows AHB-Lite: it may fall at any time,
+and it must rise synchronously to ``hclk``, within the AHB-Lite inputs'
+budget, because the slave leaves reset at the first ``hclk`` edge after it.
+A reset pulse must last at least four cycles of its own clock.
+``test_mode`` bypasses both synchronizers and must be 0 in functional
 operation.
 
 A core reset runs in this order:
@@ -111,7 +118,8 @@ must keep these rules:
 5. The base of every event that carries one (``NACK``, ``DUPLICATE`` and
    ``BEYOND`` as well as ``ACK``) is sent to the remote sender as an
    acknowledgment, and the manager acknowledges its copy's base for every
-   returned arrival that it applies. An ``ACK`` dropped by a core reset after
+   returned arrival that it applies, and sends the NACK when its update of
+   the copy reports one. An ``ACK`` dropped by a core reset after
    its connection was evicted is otherwise never sent again, and the sender's
    retransmission, which then finds a duplicate, would not complete the
    connection.
@@ -165,7 +173,7 @@ less the outside delay and the setup uncertainty.
      - ``clk``
      - 420 ps
      - 395 ps
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 900 ps
      - 1,040 ps
@@ -180,7 +188,7 @@ less the outside delay and the setup uncertainty.
 
 The arrival budget is 65% of the period, because the parser finishes late.
 Arrivals therefore go straight into a port register next to the pins.
-``rst_n`` and ``hresetn`` enter through synchronizers and have no budget. The
+``rst_n`` enters through a synchronizer and has no budget. The
 scan ports carry no data in functional operation, and their budgets there
 only bound the wires to them. In the ``shift`` mode every port keeps 5 ns
 of the 10 ns shift period outside the block.

@@ -424,17 +424,19 @@ Fills and evictions
 
 A fill installs a connection in its line. When the line holds another valid
 connection, that occupant is evicted: its line word, with every update made by
-arrivals accepted before the fill, leaves on ``evict_data``. A fill for the
+arrivals that the bank took before the fill, leaves on ``evict_data``. A fill for the
 connection that the line already holds is dropped, leaves the line unchanged
 and sets the bank's bit in ``ERROR.FILL_DUPLICATE``. A fill to an invalid
 line evicts nothing.
 
 A fill and an arrival to the same line are applied in the order in which the
-bank takes them into its pipeline. An arrival that the cache accepted before
-the fill, by more than the difference in the two paths' latency, is applied
-first. The order of an arrival and a fill that meet within a few cycles is
-free: the arrival either misses (and returns in a ``MISS`` event) or is
-applied to the new connection's state. Each bank takes ``EVICT_DEPTH``
+bank takes them into its pipeline. Without contention, an arrival that the
+cache accepted before the fill, by more than the difference in the two paths'
+latency, is taken first. An arrival that still waits in a FIFO when the bank
+takes the fill (for example while the bank holds eight events) is applied
+after it and misses. The order of an arrival and a fill that meet within a
+few cycles is free: the arrival either misses (and returns in a ``MISS``
+event) or is applied to the new connection's state. Each bank takes ``EVICT_DEPTH``
 back-to-back evicting fills without lowering ``fill_ready`` on their account.
 
 Events of one connection leave in the order of the arrivals that caused
@@ -488,7 +490,8 @@ credits then stop. While
 ``evict_ready`` is low, evictions wait alike, and a bank stops taking fills and
 flush steps once ``EVICT_DEPTH`` evictions are queued or in flight, so
 ``fill_ready`` falls. Arrivals that hit keep flowing while ``evict_ready`` is
-low.
+low. After a stall, one bank's backlog leaves one empty cycle at the eviction
+port as its link restarts. From then on a word moves in every cycle.
 
 The context manager must take events without regard to arrival credits:
 ``evt_ready`` must never wait for a credit, because the cache may need the
@@ -503,7 +506,8 @@ The registers lie in the core domain and are reached through the AHB-Lite
 slave on ``hclk``. Only 32-bit accesses (``ahb_hsize`` 2) to word-aligned
 addresses are supported; any other access gets an ERROR response and has no
 effect. An address that names no register reads 0 and ignores writes, with an
-OKAY response.
+OKAY response. Bits that the table does not name read 0 and ignore writes. A
+write to an RO register is ignored with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -580,9 +584,10 @@ AHB-Lite timing
 Each access crosses into the core domain through a request and acknowledge
 handshake, so the data phase has wait states (``ahb_hreadyout`` low) for about
 two ``hclk`` cycles and three ``clk`` cycles, six to eight ``hclk`` cycles in
-all. Write data is taken in the first data-phase cycle. An ERROR response is
-the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
-high.
+all. The slave and the handshake work while the ``clk`` period is shorter
+than the ``hclk`` period (see Fabric reset alone). Write data is taken in the
+first data-phase cycle. An ERROR response is the usual two cycles:
+``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
 
 Resets
 ------
@@ -615,15 +620,21 @@ never move back, and the sender retransmits what the cache lost.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-``hresetn`` is synchronized to ``hclk`` in the same way. It resets the
-AHB-Lite slave's request and response state, and nothing in the core domain.
+``hresetn`` resets the AHB-Lite slave's request and response state, and
+nothing in the core domain. The slave enters reset two to three ``hclk``
+cycles after ``hresetn`` falls, through a synchronizer, and leaves it at the
+first ``hclk`` edge after ``hresetn`` rises, since AHB-Lite releases
+``HRESETn`` synchronously to ``HCLK``.
 While it is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no access
 is taken. The address, data and direction of an access are held in registers
 that have no reset and load only when a request is launched, so a write
 whose request had already reached the core completes there with its own
 values. After the reset, the slave takes an access in the first cycle, and
 inserts wait states until the handshake of any request that was cut short
-has returned to idle.
+has returned to idle. It waits for four ``hclk`` cycles with the acknowledge
+low. A request cut short by the reset can still raise the acknowledge in the
+core up to three ``clk`` cycles after the request fell, and the four cycles
+cover that while the ``clk`` period is shorter than the ``hclk`` period.
 
 Bank ports
 ----------
@@ -704,7 +715,9 @@ between the spine and a bank runs from flop to flop.
        ``stat_fill_error``
      - out
      - 1 each
-     - one-cycle pulses from B4, one per counted occurrence
+     - one-cycle pulses, one per counted occurrence, in the cycle after B4
+       decides the operation, when its event enters the bank's event queue;
+       ``ACK_NACK`` pulses both ``stat_ack`` and ``stat_nack``
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
@@ -717,7 +730,9 @@ between the spine and a bank runs from flop to flop.
 Arrivals and fills into a bank use credits. The spine holds eight credits for
 each link of each bank (``ARR_FIFO_DEPTH`` and ``FILL_FIFO_DEPTH``), which
 covers the six-cycle credit loop with two in hand. A credit pulse leaves the
-bank when B0 takes the entry from its input FIFO.
+bank when B0 takes the entry from its input FIFO. Arrivals and fills that
+reach a bank before ``init_done`` wait in its input FIFOs until the sweep
+ends.
 
 Events and evictions out of a bank use a registered ready: the bank registers
 ``evt_ready`` at its pin, and a word moves at each edge at which ``evt_valid``

@@ -56,8 +56,11 @@ Clocks and resets
      - 10 ns
      - ``shift``
 
-Both resets are synchronized in their own domain for assertion and release,
-through ``sack_sync``. Asserting a reset asynchronously would change the
+Both resets enter through ``sack_sync`` for assertion. The core reset is
+released through it as well, while the fabric reset is released at the first
+``hclk`` edge after ``hresetn`` rises, which AHB-Lite makes synchronous to
+``hclk``, so that a master can start a transfer in the first cycle after the
+release. Asserting a reset asynchronously would change the
 ready and credit outputs at an instant with no timing relation to the clock
 of the neighbour that samples them, which keeps running. With synchronous
 assertion every output changes on a clock edge and static timing covers it.
@@ -214,13 +217,17 @@ entries, and the round robin sees only stored words, so its grant depends
 only on the skid buffers' counts and the round-robin register (its select
 registers, below, also on the columns' valid flags and the port's count).
 The port's word count, ``evict_valid`` and the port entries' gate enables
-also depend on ``evict_ready`` and the port's own registers, as before. The skid buffer registers its ready high while an
-entry is free. The column's merge sees that ready directly and sends at most
-one word per cycle, so the two entries never overflow, and a column alone
-still moves a word in every cycle while ``evict_ready`` is held high. For
-example, the skid buffer of column 2 takes A at edge 1 and B at edge 2, into
-its other entry. A port entry takes A at edge 2 as well, so the skid buffer
-holds one word after each edge and its ready stays high.
+also depend on ``evict_ready`` and the port's own registers, as before. The
+skid buffer registers its ready high while an entry is free. The column's
+merge sees that ready directly and sends at most one word per cycle, so the
+two entries never overflow, and a column alone still moves a word in every
+cycle while ``evict_ready`` is held high. For example, the skid buffer of
+column 2 takes A at edge 1 and B at edge 2, into its other entry. A port
+entry takes A at edge 2 as well, so the skid buffer holds one word after
+each edge and its ready stays high. After a stall, one bank's backlog leaves
+one empty cycle at the eviction port as its link restarts: the bank's
+registered ready turns round behind its two skid entries after the first
+seven words. From then on a word moves in every cycle.
 
 The stage was added because the routed top of run ``top_eco_two`` missed
 setup by 51.9 ps at SS on 86 endpoints, most of them the eviction port's two
