@@ -101,10 +101,19 @@ not complete after that fails the run.
        and credits held, an access in the first cycle after the sweep, the
        two orders of the message model (see below), and core resets that
        meet both port merges with two words and both readies alternating, with the
-       ``RESET`` event held and then taken by one edge of ``evt_ready``
+       ``RESET`` event held and then taken by one edge of ``evt_ready``, and
+       186 core resets that meet a read of ``CTRL`` (after a write of 0x31)
+       or ``ID``, with ``rst_n`` low for five cycles from 1.0 to 4.0 ns into
+       the data phase in steps of 0.1 ns, and the data phase beginning in
+       each third of the ``clk`` period. Every read must end in ERROR or in
+       OKAY with a value that the register held
    * - ``test=fabric_reset``
      - a fabric reset alone, asserted in each ``hclk`` cycle of a write, and
-       an access in the first cycle after it
+       an access in the first cycle after it, and then a write of ``CTRL``
+       followed back to back by a read of it, with the write's address phase
+       in each of the first four ``hclk`` cycles after ``hresetn`` rises just
+       after a rising edge. The write must be performed (wait states are
+       allowed) and the read must return its value
 
 Orders from the message model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -128,6 +128,9 @@
 
     // Resets that meet full port spares
     reset_with_full_spares();
+
+    // Resets that meet a register read
+    reset_meets_read();
   endtask
 
   task automatic wait_owned(logic [23:0] conn, int limit = 500);
@@ -267,4 +270,104 @@
       fail($sformatf("lost ACK case: sender acknowledged at 0x%06h after the retransmission, expected 0x000067",
                      acknowledged[int'(conn)]));
     end
+  endtask
+
+  // Phase of a time against the rising edges of clk, from 0 to period_ns
+  function automatic real clk_phase(real at);
+    real since;
+    since = at - period_ns / 2.0;
+    return since - period_ns * $floor(since / period_ns);
+  endfunction
+
+  // Wait for a rising edge of hclk such that a transfer started now has its data phase begin in
+  // the given slice of the clk period. That data phase begins one hclk period (2 ns) later.
+  task automatic align_data_phase(int slice, int slices);
+    real phase;
+    forever begin
+      @(posedge hclk);
+      phase = clk_phase($realtime + 2.0) * slices / period_ns;
+      if (int'($floor(phase)) == slice) break;
+    end
+  endtask
+
+  task automatic reset_in_data_phase(real delay_ns, output real phase);
+    @(negedge hclk);
+    do begin
+      @(posedge hclk);
+    end while (!ahb_hready);
+    phase = clk_phase($realtime);
+    #(delay_ns);
+    rst_n = 1'b0;
+    reset_pin_cycle = cycle;
+    awaiting_reset_event = 1'b1;
+    #(5.0 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // A read of CTRL or ID in flight when rst_n falls, from 1.0 to 4.0 ns into its data phase, with
+  // the data phase beginning in each third of the clk period. The read may end in ERROR, or in
+  // OKAY with a value that the register held: 0x31 as written, 0x1 after the reset, or ID's
+  // constant.
+  task automatic reset_meets_read();
+    logic [11:0] addresses[2];
+    logic [31:0] value;
+    logic [31:0] status;
+    bit          error;
+    bit          held;
+    real         delay_ns;
+    real         phase;
+    int          refused;
+    int          kept;
+    int          cleared;
+    int          tries;
+
+    addresses = '{REG_CTRL, REG_ID};
+    refused = 0;
+    kept = 0;
+    cleared = 0;
+    for (int step = 10; step <= 40; step++) begin
+      delay_ns = 0.1 * step;
+      foreach (addresses[i]) begin
+        for (int slice = 0; slice < 3; slice++) begin
+          reg_write(REG_CTRL, 32'h31);
+          board.nack_k = 4'd3;
+          align_data_phase(slice, 3);
+          fork
+            ahb_transfer(1'b0, addresses[i], 32'h0, 3'd2, value, error);
+            reset_in_data_phase(delay_ns, phase);
+          join
+
+          if (addresses[i] == REG_ID) begin
+            held = value == 32'h5ACC0001;
+          end else begin
+            held = value == 32'h31 || value == 32'h1;
+          end
+          if (error) begin
+            refused++;
+          end else if (!held) begin
+            fail($sformatf("read of 0x%03h met a core reset %.1f ns into its data phase, which began %.2f ns after clk rose: OKAY with 0x%08h",
+                           addresses[i], delay_ns, phase, value));
+          end else if (addresses[i] == REG_CTRL && value == 32'h1) begin
+            cleared++;
+          end else begin
+            kept++;
+          end
+
+          // Sweep done, RESET event taken
+          wait_reset_event();
+          board.nack_k = 4'd0;
+          tries = 0;
+          do begin
+            ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'd2, status, error);
+            tries++;
+          end while (error && tries <= 200);
+          if (error || status != 32'h1) begin
+            fail($sformatf("STATUS 0x%08h, error %0d after a core reset that met a read", status, error));
+          end
+          reg_expect(REG_CTRL, 32'h1, "CTRL after a core reset that met a read");
+        end
+      end
+    end
+    $display("core_reset: %0d reads met a core reset 1.0 to 4.0 ns into their data phase, %0d ERROR, %0d OKAY with the value before the reset, %0d with the reset value",
+             refused + kept + cleared, refused, kept, cleared);
   endtask

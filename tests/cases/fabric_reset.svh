@@ -109,4 +109,85 @@
       end
     end
     generator_on = 1'b0;
+    settle();
+
+    // Transfers right after the release
+    for (int cycles = 0; cycles < 4; cycles++) begin
+      write_read_after_release(cycles);
+    end
+    reg_write(REG_CTRL, 32'h1);
+    board.nack_k = 4'd0;
+    reg_expect(REG_CTRL, 32'h1, "CTRL restored after the transfers at the release");
+  endtask
+
+  // A fabric reset of six hclk cycles, released just after a rising edge, and then a write of CTRL
+  // followed back to back by a read of it, with the write's address phase in the given cycle
+  // after the release. The master drives just after each rising edge, as AHB-Lite allows.
+  task automatic write_read_after_release(int cycles);
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] again;
+    bit          write_error;
+    bit          read_error;
+    int          waits;
+
+    written = 32'((cycles + 2) << 4) | 32'h1;
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    repeat (6) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    repeat (cycles) begin
+      @(posedge hclk);
+      #0.1;
+    end
+
+    // Write address phase
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    do begin
+      @(posedge hclk);
+    end while (!ahb_hready);
+    #0.1;
+
+    // Write data phase and read address phase
+    ahb_hwdata = written;
+    ahb_hwrite = 1'b0;
+    waits = 0;
+    @(posedge hclk);
+    while (!ahb_hready) begin
+      waits++;
+      #0.1;
+      ahb_hwdata = ~written;
+      @(posedge hclk);
+    end
+    write_error = ahb_hresp;
+    #0.1;
+
+    // Read data phase
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = ~written;
+    @(posedge hclk);
+    while (!ahb_hready) begin
+      waits++;
+      @(posedge hclk);
+    end
+    read_error = ahb_hresp;
+    value = ahb_hrdata;
+
+    reg_read(REG_CTRL, again);
+    $display("fabric_reset: write of 0x%08h in cycle %0d after the release, %0d wait states, then CTRL reads 0x%08h and 0x%08h",
+             written, cycles, waits, value, again);
+    if (write_error || read_error || value != written || again != written) begin
+      fail($sformatf("write of 0x%08h in cycle %0d after the release: write %s, read %s with 0x%08h, then CTRL 0x%08h",
+                     written, cycles, write_error ? "ERROR" : "OKAY", read_error ? "ERROR" : "OKAY", value, again));
+    end
+    board.nack_k = written[7:4];
   endtask
