@@ -370,8 +370,7 @@ December 2026 with ``SELECT_CORES=2``.
 Results
 -------
 
-The figures come from runs at the working tree of 21 December 2026, with the
-bench as described here.
+Each figure names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -380,9 +379,10 @@ bench as described here.
      - result
      - run
    * - bench runs
-     - 12 of 12 pass, 4.2 s of simulation in all (``test=flush`` the
-       longest at 1.0 s)
-     - ``signoff run signoff/sack_cache.toml --only lock,design,bench,mutants -j 3 --seed 2``
+     - 12 of 12 pass, 11.1 s of simulation in all (``test=core_reset`` the
+       longest at 2.7 s)
+     - ``signoff run signoff/sack_cache.toml --only lock,design,bench,mutants -j 3``
+       at commit fc6afa1
    * - ``arrival_rate_pct``
      - 100.00 (goal at least 98)
      - ``test=workload`` in the same run
@@ -391,10 +391,11 @@ bench as described here.
      - ``test=latency`` in the same run
    * - mutants, default draw
      - 29 of 30 caught, 20 of 20 in control logic
-     - the same without ``--seed``
+     - the run of the first row
    * - mutants, ``--seed 2``
      - 28 of 30 caught, 20 of 20 in control logic
-     - the run of the first row
+     - the same with ``--seed 2`` on the working tree of 21 December 2026,
+       before the reset tests of commit fc6afa1
    * - coverage
      - 99.69% of lines (636 of 638) and 99.39% of branches (324 of 326),
        goal 90% each
