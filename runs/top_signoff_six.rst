@@ -72,7 +72,16 @@ Slack (sign-off, against run ``full_signoff_five``):
      - 38.2 ps / 42.3 ps
    * - static IR drop
      - 1.75%
-     - 0.57% (figure ir_drop_pct)
+     - not a design figure (see below)
+
+The IR check passed with ``ir_drop_pct`` 0.57%, a third of run five's
+1.75% on the same floorplan, grid and partition views. The run's report was
+not kept, so the power that the check used cannot be stated. The run had no
+partition sign-off of its own on the same GDS (the levels check failed for
+that reason), and at the top each partition counts with its own run's
+power (8 x 28.9 mW in the partition's sign-off, of about 242 mW in run five), so the figure most
+likely left the partitions' power out. It is not quoted anywhere as the
+top's drop.
 
 At global route setup read -14.2 ps (-59.1 in run five) and hold -59.8 ps
 (-68.6). Hold buffers: 3,109 at the clock tree, 1,093 at global route, 327

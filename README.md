@@ -20,73 +20,60 @@ spine through the channels beside partitions 1 and 2 (and 5 and 6).
 
 ## Targets and results
 
-**Top figures from run `top_signoff_six`** (`make signoff-top` at commit
-8da4cc3 on run `full_signoff_five`'s partition and top grid, whose inputs
-are unchanged; `runs/top_signoff_six.rst`): the top's setup is -3.7 ps at
-SS on 2 clock gate enables (-76.6 ps in run five; `fill_valid` into
-`fill_ready_reg` now passes), hold passes at SS in both modes (`rst_n` in
-shift mode now passes) and misses by 38.8 ps at FF and 22.2 ps at TT on
-the arrival inputs, routing, DRC, LVS, clocks, IR (0.57%) and 26 checks
-pass, and the verdict is FAIL on the levels check alone, because that run
-did not run the partition's sign-off on the same GDS (not a design
-figure). Own checks there: port window 14 of 9,151 registers outside (up
-to 44.2 ps), flat timing SS setup -12.2 ps, FF hold -38.8 ps, shift FF
-hold -32.1 ps, scan flush, SLVT (1.19%) and four-state reset pass. The
-table and the text below still give run `full_signoff_five`'s figures
-(partition, ECO partition and ECO top are from that run only); where the
-top's differ, this paragraph rules.
+Nothing is signed off. The figures come from three runs, each named with
+its record in `runs/`:
 
-Every figure in the table comes from run `full_signoff_five`: one `make
-signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 9d0a02c with an
-empty build folder (4 hours 54 minutes on 8 threads), which took both levels to
-GDS and ran their whole `signoff run`s, the project's own checks, and the
-NACK threshold ECO's partition and top with their two sign-off runs, the
-partition's side of it beside the top's flow. Later commits change no
-input of any stage: they add a test to CI and record the run. Nothing is
-signed off. The partition and the ECO partition end SIGNOFF OPEN on setup
-alone (-5.0 and -5.4 ps), with every other check passing. The top ends
-SIGNOFF FAIL in that run because three rows of its pending list covered
-nothing any more (the output budget, the port skew and the router marker
-at partition 2 now pass); with those rows removed, as in the commit that
-records the run, `signoff run --only slack,clocks,routing` on the same top
-reads open on slack alone, with clocks and routing passing. The ECO top reads the same (its frozen check passes). The records of all runs are in `runs/`
-(`runs/full_signoff_five.rst` for this one). Release 1.0 (annotated tag
-`v1.0`) is this run, with the design not signed off and its open items
-listed below. `make handoff` ran on its databases after the run and wrote
-the frozen and ECO hand-off folders of both levels, with the ECO design's
-flat sessions (`runs/handoff_five.rst`). Testbench, mutant and
-coverage figures come from the same run's bench. Timing rests on the
-SRAMs' typical-only view with a 10% derate, so every path through an SRAM
-is an estimate. Where an earlier run gave another figure, the table gives
-it too.
+* The partition: run `full_signoff_seven`, `make sack_bank-final` and then
+  `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty
+  build folder, at commits 903ed44 and fc6afa1, whose partition inputs are
+  the same. Its databases equal run `full_signoff_five`'s, and it signs
+  off the partition with the shift-mode constraints of commit 605b2a5,
+  which time every register behind a clock gate. It ends SIGNOFF OPEN on
+  setup alone (-5.0 ps). The top's flow of that run had not reached
+  sign-off when the session stopped.
+* The top: run `top_signoff_six`, `make signoff-top` at commit 8da4cc3 on
+  run `full_signoff_five`'s partition. Its RTL is older than commit
+  605b2a5 (the fabric reset's release and the read word without reset),
+  and its shift-mode constraints held `scan_en` at the port, so its
+  shift-mode figures leave out the registers behind clock gates. Its IR
+  figure is not quoted, because that run had no partition sign-off of its
+  own on the same GDS and its record does not state the power that the
+  check used.
+* The top's IR drop, the first global-route pass and the NACK threshold
+  ECO's top: run `full_signoff_five`, a whole `make signoff` at commit
+  9d0a02c (release 1.0, tag `v1.0`).
+
+Timing rests on the SRAMs' typical-only view with a 10% derate, so every
+path through an SRAM is an estimate.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -5.0 ps (3 endpoints, TNS -7 ps), SRAM reads into B2 (-24.8 ps in run `full_signoff_four`, -52.2 ps in run `full_signoff_three`) | -76.6 ps (5 endpoints, TNS -111 ps), `fill_valid` into `fill_ready_reg` (-29.6 ps on other paths in run `full_signoff_three`); the output budgets pass (-5.7 ps at `evict_data` in run `full_signoff_three`) |
-| hold at every corner, 8 ps uncertainty | slack >= 0 | passes, +9.6 ps at FF | -44.0 ps at FF in functional mode (55 endpoints, the arrival inputs; -9.8 ps at SS on 8 of them); -35.4 ps at SS in shift mode at `rst_n` into the reset synchronizer (-54.0 and -59.7 ps in run `full_signoff_three`) |
-| hold buffers | (goal: a tenth of about 11,000 at the top) | 2,544 at the clock tree (1,885 from the repair, 659 at the endpoints it leaves), 82 in the ECO stage | 5,397 (2,967 at the clock tree, 1,045 at global route, 1,385 in the ECO stage) |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -5.0 ps (3 endpoints, TNS -7 ps), SRAM reads into B2 | -3.7 ps (2 endpoints), clock gate enables |
+| hold at every corner and mode, 8 ps uncertainty | slack >= 0 | passes, +9.6 ps at FF in both modes | -38.8 ps at FF (56 endpoints) and -22.2 ps at TT (55), the arrival inputs, in both modes; passes at SS (+4.9 ps) |
+| hold buffers | (goal: a tenth of about 11,000 at the top) | 2,544 at the clock tree, 82 in the ECO stage | 4,529 (3,109 at the clock tree, 1,093 at global route, 327 in the ECO stage) |
 | sustained arrival rate | >= 98 per 100 cycles | 100.00 (bench `test=workload`) | |
 | arrival to event without contention | <= 13 cycles | 12 (bench `test=latency`) | |
-| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 27,283 synthesized |
+| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 27,283 synthesized (run `full_signoff_five`) |
 | outline | partition at most 15,700 um2, top at most 170,000 um2 | 117.558 x 133.110 um (15,648 um2), goal passes | 512.406 x 326.430 um (167,265 um2), goal passes |
-| first global-route pass | no overflow and no extra passes | not measured | 1,805 overflow on 1,021 gcells of the clock tree's database (2,531 in run `full_signoff_four`, 2,908 in run `full_signoff_three`); the stage's two routes needed 7 and 4 extra passes |
-| skew at the port registers | within 42 ps of the mean | passes | passes (34.4 ps); the project's port window, which also reads the partitions' port registers: 308 of 9,151 registers outside, all in partition 2, +53.2 ps the worst (427 in run `full_signoff_three`) |
-| clock slew | 60 ps at TT | passes (25.7 ps) | passes (48.2 ps) |
+| first global-route pass | no overflow and no extra passes | not measured | 1,805 overflow on 1,021 gcells (run `full_signoff_five`) |
+| skew at the port registers | within 42 ps of the mean | passes (22.2 ps) | passes (38.2 ps); the project's port window, which also reads the partitions' port registers: 14 of 9,151 outside, up to 44.2 ps |
+| clock slew | 60 ps at TT | passes (25.7 ps) | passes (42.3 ps) |
 | slew | 320 ps | passes | passes |
-| static IR drop | 1.0% partition, 2.0% top | 0.60% | 1.75% (VDD; VSS 1.68%) |
-| routing, DRC, LVS | clean | clean | clean: 0 router markers, DRC (344 of 1,716 windows) and LVS pass |
-| SLVT cells | at most 35% | 3.16% of 28,354 cells | 1.24% of 39,086 cells |
+| static IR drop | 1.0% partition, 2.0% top | 0.60% (VSS; VDD 0.57%) on 28.9 mW at TT | 1.75% (VDD; VSS 1.68%, run `full_signoff_five`) |
+| routing, DRC, LVS | clean | clean | clean, after the route fix stage |
+| SLVT cells | at most 35% | 3.16% of 28,354 cells | 1.19% of 39,132 cells |
 | coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.69% of lines, 99.39% of branches of the whole bench |
 
 NACK threshold ECO (`make eco-sack_bank`, `make eco-sack_cache`): the
 change routes into the frozen partition and changes 0.13% of its
 instances against the 3% bound, and the top is timed and streamed again on
-the ECO partition's views. In run `full_signoff_five` the ECO partition's
-sign-off passes 27 checks (frozen, equivalence, power and IR among them)
-and ends SIGNOFF OPEN on setup alone, at -5.4 ps on 5 endpoints, with
-hold passing at +9.5 ps. The ECO top's sign-off passes 25 checks, its frozen check
-among them, and carries the frozen top's misses (setup -76.6 ps on 6
-endpoints, hold -44.0 ps at FF).
+the ECO partition's views. In run `full_signoff_seven` the ECO
+partition's sign-off passes 27 checks (frozen, equivalence, power and IR
+among them) and ends SIGNOFF OPEN on setup alone, at -5.4 ps on 5
+endpoints, with hold passing at +9.5 ps at FF in both modes. The ECO
+top's last sign-off, in run `full_signoff_five`, passes 25 checks, its
+frozen check among them, and carries that run's frozen top's misses
+(setup -76.6 ps on 6 endpoints, hold -44.0 ps at FF).
 
 ## What is closed and what is open
 
@@ -101,11 +88,25 @@ and dbabfae (port merges with two entries read in turn, so that
 flag) and 72d125d (the eviction port merge's inputs staged, so that its
 select starts beside the centre merge; evictions take 10 cycles instead of
 9) and 8add08c (the centre merge's select taken from registers, eight
-copies along the word, with no cycle changed). Each passed the bench,
-mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds both
-levels' figures of run `full_signoff_five`.
+copies along the word, with no cycle changed) and 605b2a5 (the AHB-Lite
+slave leaves a fabric reset at the first `hclk` edge after `hresetn`
+rises, and the core's read word has no reset, so that a core reset that
+meets a read leaves the word the access loaded). Each passed the bench,
+mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds the
+partition's figures of run `full_signoff_seven` and the top's of run
+`full_signoff_five`.
 
 Closed:
+
+* An access in the first or second `hclk` cycle after a fabric reset is
+  taken and performed, and a register read that meets a core reset ends
+  with ERROR or a value the register held: `test=fabric_reset` and
+  `test=core_reset` fail on the RTL before commit 605b2a5 and pass on it.
+* Shift mode times every scan register at both levels: `scan_en` is held
+  at the scan flops' SE pins, so the clock gates pass the clock. The
+  partition's sign-off of run `full_signoff_seven` passes hold in shift
+  mode at every corner with them (+9.6 ps at FF), and both levels' early
+  sign-off runs (`--early`) pass their constraint checks on the new files.
 
 * The specification (`doc/specification.rst`, `doc/interface.rst`), the
   integration notes and the review table (`doc/design_review.rst`), with a
@@ -208,50 +209,49 @@ Open:
   paths with 17.4, 10.4, 9.3 and 0.9 ps of room, less than the 18 to 32 ps
   that one BUFx2 adds at SS, so they need a finer step, which was not
   tried. Six attempts are recorded (pending list).
-* The top misses setup by 76.6 ps at SS on 5 endpoints (TNS -111 ps):
-  `fill_valid` into `fill_ready_reg` (-76.6 ps), whose path spends 96 ps
-  in one wire buffer, the scan lockup latches into the scan inputs of
-  partitions 3 and 4 (-15.9 and -6.2 ps), a fill data register into the
-  fill port's clock gate (-10.4 ps) and the event merge's ready copy into
-  the event chain (-1.8 ps). Run `full_signoff_three` missed by 29.6 ps on
-  42 other endpoints, which now pass.
-* The top misses hold by 44.0 ps at FF on the 55 arrival inputs (and by
-  9.8 ps at SS on 8 of them), and by 35.4 ps at SS in shift mode at
-  `rst_n` into the reset synchronizer. The arrival inputs' port budget
-  loses about 50 ps to the 5% derate on some 480 ps of clock insertion at
-  FF, since the budget's reference register and the port registers share
-  only the clock port, and their hold buffers are limited by the same
-  paths' setup. At global route every hold endpoint under 10 ps was an
-  input port path (54 `arr_data` at -61.3 ps, 192 `fill_data` at -15.4
-  ps and `arr_valid`), so the top's hold buffers (5,397 against the goal
-  of about 1,100) go mostly to its input budgets. A designed clock tree (a
-  trunk along the spine with the port registers balanced as groups) was
-  not built.
+* The top has not been laid out and signed off on the RTL of commit
+  605b2a5 and the new shift-mode constraints: run `full_signoff_seven`'s
+  top was still in its flow when the session stopped. Its global route
+  read -144.0 ps of setup at SS, on spare eviction entries whose data
+  wires reached 994 ps of slew after the stage's last route, against
+  -14.2 ps in run `top_signoff_six`; the ECO stage's slew and timing
+  repair was still to come.
+* The top misses setup by 3.7 ps at SS on 2 clock gate enables in run
+  `top_signoff_six` (`u_fill.u_wait_gate/ENA` and a spare eviction entry's
+  gate, -0.02 ps): the ECO stage moves late gates onto earlier taps for
+  hold, which shortens their enables' setup.
+* The top misses hold by 38.8 ps at FF and 22.2 ps at TT on the arrival
+  inputs, in both modes, in run `top_signoff_six`. The arrival inputs'
+  port budget loses about 50 ps to the 5% derate on some 500 ps of clock
+  insertion, since the budget's reference register and the port
+  registers share only the clock port, and buffers that make up the hold
+  at FF cost about 2.45 times as much at SS, where the same paths have
+  17 ps of setup. About 200 ps less insertion at FF would be needed (a
+  trunk to the partitions' clock pins and less partition insertion); it
+  was not built.
 * The first global-route pass of the top overflows 1,805 on 1,021 gcells
   (2,908 in run `full_signoff_three`), mostly horizontally in the spine's
   top gcell row under partitions 0 and 1, where commit 850cedd holds the
   fill port's wait registers, and in one vertical column over partition 2
   (231), which was not read further.
-* The project's own checks on the top in run `full_signoff_five`: SLVT
-  share (1.24%), channels, the four-state reset and the scan flush through
-  all nine chains (8,296 shift cycles) pass. The port window fails: 308 of
-  9,151 registers lie more than 42 ps from the mean of 821.5 ps at SS,
-  all of them partition 2's port registers (192 fill data and 116
-  eviction data registers, up to +53.2 ps), since partition 2's clock pin
-  is reached later than the others' (its port registers' mean 865.3 ps,
-  the other partitions' 808.9 to 838.0 ps); sign-off's port window, which
-  reads the top's own port registers, passes. Flat timing fails at its first session (functional,
-  SS: setup -76.6 ps, hold -9.8 ps, the sign-off figures), where the
-  target stops, so the other three sessions did not run. The scan flush
+* The project's own checks on the top in run `top_signoff_six`: SLVT
+  share (1.19%), the four-state reset and the scan flush through all nine
+  chains (8,296 shift cycles) pass. The port window fails: 14 of 9,151
+  registers lie more than 42 ps from the mean of 835.5 ps at SS, up to
+  44.2 ps (partition 2's fill data pin registers and one of partition
+  4's); sign-off's port skew, which reads the top's own port registers,
+  passes. Flat timing fails: functional setup -12.2 ps at SS, functional
+  hold -38.8 ps at FF and shift-mode hold -32.1 ps at FF, the last with
+  the shift-mode constraints that left the gated registers untimed. Each
+  stands in the pending list under a key of its own. The scan flush
   failed to build once in run `full_signoff_one` (Verilator's
   hierarchical build exited with 2 with no other message) and built in
   every run since, so its build is intermittent for a cause not found.
-* In shift mode, OpenSTA times no path into or out of the flops behind
-  clock gates while `scan_en` is held at 1, so the project's flat shift-mode
-  timing leaves those flops out.
 * The NACK threshold ECO is not signed off (see the paragraph above): the
   ECO partition misses setup by the frozen partition's paths, and the ECO
-  top carries the frozen top's misses.
+  top carries the frozen top's misses. The ECO top's pending rows still
+  cover every corner, because its last run (`full_signoff_five`) kept only
+  its worst items.
 * The ECO stage's route stopped on DRT-1231 in both levels of run
   `full_signoff_five` (a register's pin without an access point, after
   the stage's own buffers were legalized beside it), and the route retry
