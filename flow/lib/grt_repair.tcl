@@ -124,3 +124,26 @@ global_route -congestion_report_file $out/reports/grt_congestion_final.rpt -verb
 estimate_parasitics -global_routing
 read_constraints constraints/$level/func.sdc
 source flow/lib/shift_paths.tcl
+
+# Slew and long wires on the last routes
+# The route from scratch takes some nets between the north strip and the
+# spine round the partitions, which the repairs above read as straight
+# wires under the length limit: in run full_signoff_seven net6214 and
+# net5885 (137 and 141 um apart) reached 1,249 and 994 ps of slew, and
+# setup read -144.0 ps. On that stage's database this repair took the slew
+# report from 141 lines to 7 and setup from -125.0 to -95.5 ps (TNS -7,776
+# to -3,315 ps). Its incremental route must end with no overflow.
+hold_clock_tree [ord::get_db_block] 1
+if {[info exists grt_max_wire_length]} {
+    repair_design -max_wire_length $grt_max_wire_length
+} else {
+    repair_design
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_last.rpt
+check_placement -verbose
+hold_clock_tree [ord::get_db_block] 0
+estimate_parasitics -global_routing
+read_constraints constraints/$level/func.sdc
+source flow/lib/shift_paths.tcl
