@@ -63,3 +63,6 @@ full_signoff_five top,sack_cache,make signoff from an empty build folder at comm
 handoff_five,both,make handoff and flat-timing-eco on the databases of run full_signoff_five (commit 9d0a02c): the four hand-off folders written,-76.6 (ECO flat; as frozen),-292 (ECO flat),-44.0 (ECO flat),not run,not run,not measured
 bank_retap_trial,sack_bank,make signoff-bank at commit b3325ab from run five's routed partition: ECO stage to views (sign-off not run),-33.7,-1240,-8.9,not run,0 router markers after the route retry,15648
 top_signoff_six,sack_cache,make signoff-top at commit 8da4cc3 from run five's partition and top grid: top sign-off and own checks (NACK ECO top not run),-3.7,-4,-38.8,not measured; 12 GRT extra-pass lines at global route,0 router markers after the route fix,167265
+full_signoff_seven bank,sack_bank,make sack_bank-final at commit 903ed44 then make signoff at commit fc6afa1 (empty build folder): partition sign-off and the NACK ECO's partition with the new shift-mode constraints,-5.0,-7,9.6,not measured,0 router markers after the route retry,15648
+full_signoff_seven top,sack_cache,same run: top stopped in its second detailed-route pass (not signed off),-144.0 at global route,-8231 at global route,-83.4 at global route,2 GRT extra-pass lines at global route; no overflow at the end,15880 after the first detailed-route pass,167265
+grt_last_repair_trial,sack_cache,session on run full_signoff_seven's global-route database: slew repair after the last route (commit ce518c1),-95.5 (from -125.0),-3315 (from -7776),-73.5,no overflow after the incremental route,not routed,167265

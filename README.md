@@ -29,13 +29,16 @@ its record in `runs/`:
   the same. Its databases equal run `full_signoff_five`'s, and it signs
   off the partition with the shift-mode constraints of commit 605b2a5,
   which time every register behind a clock gate. It ends SIGNOFF OPEN on
-  setup alone (-5.0 ps). The top's flow of that run had not reached
-  sign-off when the session stopped.
+  setup alone (-5.0 ps). The top's flow of that run was stopped in its
+  detailed route, before sign-off.
 * The top: run `top_signoff_six`, `make signoff-top` at commit 8da4cc3 on
   run `full_signoff_five`'s partition. Its RTL is older than commit
   605b2a5 (the fabric reset's release and the read word without reset),
-  and its shift-mode constraints held `scan_en` at the port, so its
-  shift-mode figures leave out the registers behind clock gates. Its IR
+  and its shift-mode constraints held `scan_en` at the port. Sign-off's
+  own shift-mode timing reached the registers behind clock gates with
+  them too (the partition's timed endpoints grew only by its 41 gates'
+  test enables with the new ones), but the project's flat shift-mode
+  sessions left those registers out. Its IR
   figure is not quoted, because that run had no partition sign-off of its
   own on the same GDS and its record does not state the power that the
   check used.
@@ -211,11 +214,14 @@ Open:
   tried. Six attempts are recorded (pending list).
 * The top has not been laid out and signed off on the RTL of commit
   605b2a5 and the new shift-mode constraints: run `full_signoff_seven`'s
-  top was still in its flow when the session stopped. Its global route
+  top was stopped in its detailed route, in the second pass. Its global route
   read -144.0 ps of setup at SS, on spare eviction entries whose data
   wires reached 994 ps of slew after the stage's last route, against
-  -14.2 ps in run `top_signoff_six`; the ECO stage's slew and timing
-  repair was still to come.
+  -14.2 ps in run `top_signoff_six`. The global-route stage now repairs
+  slew on its last route's parasitics (commit ce518c1), which took that
+  database from -125.0 to -95.5 ps in a trial session
+  (`runs/full_signoff_seven.rst`); the rest of the gap to run six
+  (`scan_out[0]`, `fill_ready_reg` and the event chain) was not traced.
 * The top misses setup by 3.7 ps at SS on 2 clock gate enables in run
   `top_signoff_six` (`u_fill.u_wait_gate/ENA` and a spare eviction entry's
   gate, -0.02 ps): the ECO stage moves late gates onto earlier taps for
@@ -263,10 +269,12 @@ Open:
   select registers 64.
 * A long in-order burst to one connection holds once every 128 arrivals
   (99.2% of the cycle rate), as the specification states.
-* One `make signoff` from an empty build folder takes about 4 hours 20
+* One `make signoff` from an empty build folder took about 4 hours 20
   minutes to 5 hours on this machine (runs `full_signoff_one`,
-  `full_signoff_two`, `full_signoff_three` and `full_signoff_five`), so it
-  fits a session only when started first thing.
+  `full_signoff_two`, `full_signoff_three` and `full_signoff_five`). In
+  run `full_signoff_seven` the partition alone took 2 hours (1 hour in run
+  five) and the top's first detailed-route pass 44 minutes, with other
+  work beside them, and the whole run did not fit in that session.
 
 ## Test command
 
