@@ -182,7 +182,17 @@ The worst setup endpoints after it were ``scan_out[0]`` (-95.5 ps),
 ``fill_ready_reg`` (-83.9 ps), ``event_chain_data[179]_reg`` (-78.1 ps) and
 ``u_bank7/fill_data[107]`` (-60.5 ps), each of them well behind run
 ``top_signoff_six``'s -14.2 ps at the same stage, so the repair alone does
-not explain this run's top. Commit ce518c1 adds the repair to the top's
+not explain this run's top. Their paths, read in a second such session:
+
+* ``scan_out[0]`` in functional mode comes from
+  ``u_registers.counter[119]_reg``, the chain's last register, through four
+  wire buffers (about 330 ps) to the south pins.
+* ``fill_valid`` into ``fill_ready_reg``: the register's clock arrives at
+  777.1 ps, 110 ps before the budget's reference register (887.4 ps), and
+  the input's wire buffers take 156 ps.
+* ``event_chain_data[179]_reg``: a skid buffer's valid flag into the event
+  chain, through a net of 38 loads and an OR3 with 192 ps of slew at the
+  register, captured at 801.6 ps against a launch at 894.7 ps. Commit ce518c1 adds the repair to the top's
 global-route stage; it has not run in a whole flow.
 
 Not done
