@@ -150,7 +150,7 @@ build/$(1)/7_route.sum: FORCE build/$(1)/6_grt.odb $(COMMON) flow/detail_route.t
 build/$(1)/7_route.odb: build/$(1)/7_route.sum
 	LEVEL=$(1) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee build/$(1)/7_route.log
 
-build/$(1)/7_eco.sum: FORCE build/$(1)/7_route.odb $(COMMON) flow/eco.tcl flow/lib/pin_access.tcl flow/lib/clock_cells.tcl flow/lib/clock_advance.tcl flow/lib/hold_finish.tcl flow/lib/setup_skew.tcl \
+build/$(1)/7_eco.sum: FORCE build/$(1)/7_route.odb $(COMMON) flow/eco.tcl flow/lib/pin_access.tcl flow/lib/clock_cells.tcl flow/lib/clock_advance.tcl flow/lib/hold_finish.tcl flow/lib/setup_skew.tcl flow/lib/capture_vt.tcl \
 		flow/settings/$(1)/place.tcl \
 		flow/settings/$(1)/cts.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/eco.tcl \
 		constraints/$(1)/func.sdc $(BLOCK_VIEWS_$(1))

@@ -115,6 +115,13 @@ if {[llength $test_controls]} {
 }
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -max_passes $eco_setup_passes
+# Capture registers of the misses that the sizing leaves in a faster
+# threshold flavour (levels that set eco_capture_vt, flow/lib/capture_vt.tcl),
+# ahead of the later clocks, which then find more room on their outputs
+if {[info exists eco_capture_vt]} {
+    source flow/lib/capture_vt.tcl
+    capture_vt $eco_capture_vt $eco_capture_vt_hold_reserve $eco_capture_vt_setup_margin
+}
 # Later clocks for the registers that the sizing leaves (levels that set
 # eco_skew_rounds, flow/lib/setup_skew.tcl), on the same constraints. The
 # hold repair below then reads every mode's paths again.

@@ -8,6 +8,16 @@ set eco_hold_buffer_percent 20
 # to 10 ps at FF, as at the top.
 set eco_hold_finish_rounds 8
 
+# Capture registers with less than 3 ps of setup after the sizing in the
+# SLVT scan flop of the same drive (flow/lib/capture_vt.tcl), kept where
+# their outputs keep 5 ps of hold at FF before the hold repair. In the whole
+# stage from run full_signoff_seven's routed database, with no margin, the
+# partition's setup in sign-off went from -5.0 to -1.5 ps (trial
+# bank_capture_vt).
+set eco_capture_vt SL
+set eco_capture_vt_hold_reserve 5
+set eco_capture_vt_setup_margin 3
+
 # Later clocks for the registers whose inputs still miss setup after the
 # sizing (flow/lib/setup_skew.tcl): the B2 capture registers of the meta
 # SRAMs' reads mostly launch with 30 ps of room and more (run
