@@ -35,7 +35,13 @@ set block_libs {build/sack_bank/sack_bank_SS.lib}
 # top_second_trial). Down the channel the wire can take repeaters. The hclk
 # port follows the AHB-Lite pins, so that its tree starts beside the
 # AHB-Lite logic. At the end of the span it stood 60 to 90 um west of that
-# logic (run top_first_signoff).
+# logic (run top_first_signoff). fill_valid follows the data pins, beside
+# fill_ready at the centre channel: at the west end of the group it stood
+# 127 um west of the fill port's logic in the spine, and its wire took 170
+# ps through four repeaters, so fill_ready_reg missed setup by 78.9 ps and
+# u_fill.port_valid_reg by 44.6 ps at SS in a session on the global-route
+# database of run full_signoff_eight, and fill_ready_reg was still the worst
+# endpoint after that run's ECO sizing (-42.8 ps).
 set pin_edges {
     left {
         layers {M4 M6}
@@ -50,7 +56,7 @@ set pin_edges {
         layers {M5 M7}
         span {0.25 0.75}
         groups {
-            {fill_valid fill_data* fill_ready}
+            {fill_data* fill_valid fill_ready}
             {evict_valid evict_data* evict_ready}
         }
     }
