@@ -67,3 +67,5 @@ full_signoff_seven bank,sack_bank,make sack_bank-final at commit 903ed44 then ma
 full_signoff_seven top,sack_cache,same run: top stopped in its second detailed-route pass (not signed off),-144.0 at global route,-8231 at global route,-83.4 at global route,2 GRT extra-pass lines at global route; no overflow at the end,15880 after the first detailed-route pass,167265
 grt_last_repair_trial,sack_cache,session on run full_signoff_seven's global-route database: slew repair after the last route (commit ce518c1),-95.5 (from -125.0),-3315 (from -7776),-73.5,no overflow after the incremental route,not routed,167265
 bank_capture_vt,sack_bank,"trial on run full_signoff_seven's routed partition: ECO stage with capture registers swapped to SLVT, route retry, final; signoff --only slack",-1.5 (from -5.0),-2.7 (from -7.0),8.1,not measured,0 router markers after the ECO route,not measured
+full_signoff_eight bank,sack_bank,make signoff at commit 1c3e934 in run full_signoff_seven's build folder (partition stages unchanged by content): partition and NACK ECO partition sign-off,-5.0,-7,9.6,not measured,0 router markers (run seven's database),15648
+full_signoff_eight top,sack_cache,same run: top from global route to GDS and sign-off (DRC unfinished when the run was stopped),-46.3,-1208,-54.7,no overflow at the end of global route,0 router markers after the route retry,167265

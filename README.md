@@ -20,51 +20,54 @@ spine through the channels beside partitions 1 and 2 (and 5 and 6).
 
 ## Targets and results
 
-Nothing is signed off. The figures come from three runs, each named with
+Nothing is signed off. The figures come from two runs, each named with
 its record in `runs/`:
 
-* The partition: run `full_signoff_seven`, `make sack_bank-final` and then
-  `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty
-  build folder, at commits 903ed44 and fc6afa1, whose partition inputs are
-  the same. Its databases equal run `full_signoff_five`'s, and it signs
-  off the partition with the shift-mode constraints of commit 605b2a5,
-  which time every register behind a clock gate. It ends SIGNOFF OPEN on
-  setup alone (-5.0 ps). The top's flow of that run was stopped in its
-  detailed route, before sign-off.
-* The top: run `top_signoff_six`, `make signoff-top` at commit 8da4cc3 on
-  run `full_signoff_five`'s partition. Its RTL is older than commit
-  605b2a5 (the fabric reset's release and the read word without reset),
-  and its shift-mode constraints held `scan_en` at the port. Sign-off's
-  own shift-mode timing reached the registers behind clock gates with
-  them too (the partition's timed endpoints grew only by its 41 gates'
-  test enables with the new ones), but the project's flat shift-mode
-  sessions left those registers out. Its IR
-  figure is not quoted, because that run had no partition sign-off of its
-  own on the same GDS and its record does not state the power that the
-  check used.
-* The top's IR drop, the first global-route pass and the NACK threshold
-  ECO's top: run `full_signoff_five`, a whole `make signoff` at commit
-  9d0a02c (release 1.0, tag `v1.0`).
+* Both levels and the NACK threshold ECO: run `full_signoff_eight`, `make
+  signoff SIGNOFF_FLAGS=--record` at commit 1c3e934 in the build folder
+  of run `full_signoff_seven`. The flow checks each stage's inputs by
+  content, so the partition, its views, the ECO partition and the top up
+  to its clock tree were run seven's databases (from an empty build
+  folder, at commits 903ed44 and fc6afa1 with the same inputs), and the
+  top ran again from its global route. It is the first top laid out and
+  taken through sign-off on the RTL of commit 605b2a5 and the shift-mode
+  constraints that time every register behind a clock gate. Sign-off:
+  partition and ECO partition SIGNOFF OPEN on setup alone (-5.0 and -5.4
+  ps). The top routed to 0 markers, and every check of its sign-off but
+  DRC ended (DRC had not ended when the session had to land, and the run
+  was stopped there, with no verdict line): slack and clocks fail, the
+  rest pass, and since hold at SS and the port skew had no pending row
+  then, the verdict would be FAIL. The ECO top's checks ended the same
+  way, on the frozen top's items. The top's own checks and `make handoff`
+  did not run on this run's databases (the pending rows `port-window` and
+  `flat-timing/*` still name run `top_signoff_six`).
+* The top's first global-route pass: run `full_signoff_five`, a whole
+  `make signoff` at commit 9d0a02c (release 1.0, tag `v1.0`).
+
+Later commits change the flow without a run yet: commit 0520dbd (the
+partition's ECO stage puts capture registers short of setup in the SLVT
+scan flop, trial `bank_capture_vt`) and commit 162fbdd (the top's
+`fill_valid` pin beside `fill_ready`).
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every
 path through an SRAM is an estimate.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -5.0 ps (3 endpoints, TNS -7 ps), SRAM reads into B2 | -3.7 ps (2 endpoints), clock gate enables |
-| hold at every corner and mode, 8 ps uncertainty | slack >= 0 | passes, +9.6 ps at FF in both modes | -38.8 ps at FF (56 endpoints) and -22.2 ps at TT (55), the arrival inputs, in both modes; passes at SS (+4.9 ps) |
-| hold buffers | (goal: a tenth of about 11,000 at the top) | 2,544 at the clock tree, 82 in the ECO stage | 4,529 (3,109 at the clock tree, 1,093 at global route, 327 in the ECO stage) |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | -5.0 ps (3 endpoints, TNS -7 ps), SRAM reads into B2 | -46.3 ps (82 endpoints, TNS -1,208 ps), event merge flags into the event chain |
+| hold at every corner and mode, 8 ps uncertainty | slack >= 0 | passes, +9.6 ps at FF in both modes | the arrival inputs, in both modes: -54.7 ps at FF (55 endpoints), -44.5 ps at TT (55), -20.9 ps at SS (27) |
+| hold buffers | (goal: a tenth of about 11,000 at the top) | 2,544 at the clock tree, 82 in the ECO stage | 4,365 (2,851 at the clock tree, 1,084 at global route, 430 in the ECO stage) |
 | sustained arrival rate | >= 98 per 100 cycles | 100.00 (bench `test=workload`) | |
 | arrival to event without contention | <= 13 cycles | 12 (bench `test=latency`) | |
-| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 27,283 synthesized (run `full_signoff_five`) |
+| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 27,709 synthesized |
 | outline | partition at most 15,700 um2, top at most 170,000 um2 | 117.558 x 133.110 um (15,648 um2), goal passes | 512.406 x 326.430 um (167,265 um2), goal passes |
 | first global-route pass | no overflow and no extra passes | not measured | 1,805 overflow on 1,021 gcells (run `full_signoff_five`) |
-| skew at the port registers | within 42 ps of the mean | passes (22.2 ps) | passes (38.2 ps); the project's port window, which also reads the partitions' port registers: 14 of 9,151 outside, up to 44.2 ps |
-| clock slew | 60 ps at TT | passes (25.7 ps) | passes (42.3 ps) |
+| skew at the port registers | within 42 ps of the mean | passes (22.2 ps) | fails: 52.3 ps at SS (36 of 851 port registers over, `arr_credit_reg` worst), 48.2 ps at TT, 45.3 ps at FF; the project's port window was not run on this run (14 of 9,151 outside, up to 44.2 ps, in run `top_signoff_six`) |
+| clock slew | 60 ps at TT | passes (25.7 ps) | passes |
 | slew | 320 ps | passes | passes |
-| static IR drop | 1.0% partition, 2.0% top | 0.60% (VSS; VDD 0.57%) on 28.9 mW at TT | 1.75% (VDD; VSS 1.68%, run `full_signoff_five`) |
-| routing, DRC, LVS | clean | clean | clean, after the route fix stage |
-| SLVT cells | at most 35% | 3.16% of 28,354 cells | 1.19% of 39,132 cells |
+| static IR drop | 1.0% partition, 2.0% top | 0.60% (VSS; VDD 0.57%) on 28.9 mW at TT | 1.75% (VDD; VSS 1.68%), each partition at the 28.9 mW of its own run |
+| routing, DRC, LVS | clean | clean | routing and LVS pass; DRC did not finish in run `full_signoff_eight` (clean in run `full_signoff_five`) |
+| SLVT cells | at most 35% | 3.16% of 28,354 cells | 1.19% of 39,132 cells (run `top_signoff_six`) |
 | coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.69% of lines, 99.39% of branches of the whole bench |
 
 NACK threshold ECO (`make eco-sack_bank`, `make eco-sack_cache`): the
@@ -96,8 +99,7 @@ slave leaves a fabric reset at the first `hclk` edge after `hresetn`
 rises, and the core's read word has no reset, so that a core reset that
 meets a read leaves the word the access loaded). Each passed the bench,
 mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds the
-partition's figures of run `full_signoff_seven` and the top's of run
-`full_signoff_five`.
+figures of run `full_signoff_eight` for both levels.
 
 Closed:
 
@@ -159,10 +161,10 @@ Closed:
   global-route stage now keeps M7 out of such columns (commit 22de4be,
   `runs/top_edge_columns.rst`). Its static IR drop (1.75% VDD, 1.68% VSS),
   clock slew (48.2 ps) and pulse widths pass.
-* The top's port registers meet sign-off's port window (34.4 ps against
-  42 ps) and its output budgets pass in run `full_signoff_five`, with the
-  port registers balanced to the registers' mean (commit bdd14ed, run
-  `top_port_balance`).
+* The top's output budgets pass in runs `full_signoff_five` and
+  `full_signoff_eight`, with the port registers balanced to the registers'
+  mean (commit bdd14ed, run `top_port_balance`); the port window itself
+  passed in run five and fails in run eight (see Open).
 * A route that stops on a pin without an access point (DRT-1231) starts
   again in a session of its own (commit 9d0a02c, `flow/lib/pin_access.tcl`,
   tested by `make pin-access-test`): in run `full_signoff_five` both
@@ -202,45 +204,59 @@ Closed:
 Open:
 
 * The partition misses setup by 5.0 ps at SS on 3 endpoints (TNS -7 ps)
-  in run `full_signoff_five`: the meta SRAMs' reads into `b2_window[86]`
-  (-5.0 ps) and `b2_window[5]` (-1.1 ps), and `b2_window[0]` into
-  `b3_base[23]` (-0.9 ps). The 5% derate reads the capture clock early and
-  the launch late on two trees that part at the clock port. The ECO stage
-  gives the capture registers whose launched paths have room a later clock
-  (commit aa7c88b; 20 buffers, -24.8 to -5.0 ps against run
-  `full_signoff_four`); `b2_window[86]`, `[5]`, `[118]` and `[75]` launch
-  paths with 17.4, 10.4, 9.3 and 0.9 ps of room, less than the 18 to 32 ps
-  that one BUFx2 adds at SS, so they need a finer step, which was not
-  tried. Six attempts are recorded (pending list).
-* The top has not been laid out and signed off on the RTL of commit
-  605b2a5 and the new shift-mode constraints: run `full_signoff_seven`'s
-  top was stopped in its detailed route, in the second pass. Its global route
-  read -144.0 ps of setup at SS, on spare eviction entries whose data
-  wires reached 994 ps of slew after the stage's last route, against
-  -14.2 ps in run `top_signoff_six`. The global-route stage now repairs
-  slew on its last route's parasitics (commit ce518c1), which took that
-  database from -125.0 to -95.5 ps in a trial session
-  (`runs/full_signoff_seven.rst`); the rest of the gap to run six
-  (`scan_out[0]`, `fill_ready_reg` and the event chain) was not traced.
-* The top misses setup by 3.7 ps at SS on 2 clock gate enables in run
-  `top_signoff_six` (`u_fill.u_wait_gate/ENA` and a spare eviction entry's
-  gate, -0.02 ps): the ECO stage moves late gates onto earlier taps for
-  hold, which shortens their enables' setup.
-* The top misses hold by 38.8 ps at FF and 22.2 ps at TT on the arrival
-  inputs, in both modes, in run `top_signoff_six`. The arrival inputs'
+  in runs `full_signoff_five`, `full_signoff_seven` and
+  `full_signoff_eight` (the same database): the meta SRAMs' reads into
+  `b2_window[86]` (-5.0 ps) and `b2_window[5]` (-1.1 ps), and
+  `b2_window[0]` into `b3_base[23]` (-0.9 ps). The 5% derate reads the
+  capture clock early and the launch late on two trees that part at the
+  clock port. The ECO stage gives the capture registers whose launched
+  paths have room a later clock (commit aa7c88b). Commit 0520dbd adds a
+  finer step ahead of it: capture registers with less than 3 ps of setup
+  go to the SLVT scan flop of the same drive, which needs about 4 ps less
+  setup. In trial `bank_capture_vt` (without the margin) the whole ECO
+  stage on the routed partition took sign-off's setup from -5.0 to -1.5 ps
+  (5 endpoints, TNS -2.7 ps); `b2_window[5]`, already SLVT, stays short,
+  since its outputs' 10.4 ps of room are less than the fastest clock
+  buffer adds. The change has not run in a whole flow, and reaches the
+  signed-off figures only through a new run of both levels.
+* The top misses setup by 46.3 ps at SS on 82 endpoints (TNS -1,208 ps)
+  in run `full_signoff_eight`: the event merges' skid flags into the event
+  chain's data registers through a select net of 71 loads, launched on
+  the register tree and captured behind a gate on the other tree, so the
+  5% derate reads about 80 ps of insertion apart. At global route the
+  same run read -95.7 ps on `scan_out[0]` (its wire ran round the channel
+  at x = 130 um) and -78.9 ps on `fill_valid` into `fill_ready_reg` (the
+  pin 127 um west of the fill logic); both were met after the route and
+  the ECO stage. Commit 162fbdd moves `fill_valid` beside `fill_ready`; it
+  has not run. Run `top_signoff_six` had missed by 3.7 ps, so the top's
+  setup moves by tens of picoseconds from run to run with the same
+  floorplan.
+* The top misses hold on the arrival inputs in both modes in run
+  `full_signoff_eight`: -54.7 ps at FF (55 endpoints), -44.5 ps at TT
+  (55) and -20.9 ps at SS (27; run six passed SS). The arrival inputs'
   port budget loses about 50 ps to the 5% derate on some 500 ps of clock
   insertion, since the budget's reference register and the port
   registers share only the clock port, and buffers that make up the hold
-  at FF cost about 2.45 times as much at SS, where the same paths have
-  17 ps of setup. About 200 ps less insertion at FF would be needed (a
-  trunk to the partitions' clock pins and less partition insertion); it
-  was not built.
+  at FF cost about 2.45 times as much at SS, where the ECO stage left them
+  about 40 ps of setup. About 200 ps less insertion at FF would be needed
+  (a trunk to the partitions' clock pins and less partition insertion);
+  it was not built.
+* Sign-off's port skew fails on the top in run `full_signoff_eight`:
+  36 of 851 port registers lie more than 42 ps from the mean at SS (52.3
+  ps, `arr_credit_reg` at 835.1 ps against a mean of 782.9 ps), and so at
+  TT and FF. Run `top_signoff_six` passed it (38.2 ps). Which registers
+  lie over and why was not read.
+* The top's sign-off of run `full_signoff_eight` reads FAIL rather than
+  OPEN: hold at SS (both modes) and the port skew failed with no pending
+  row, since run six had passed them. Their rows now stand in the pending
+  list with that run's figures; no sign-off has run since.
 * The first global-route pass of the top overflows 1,805 on 1,021 gcells
   (2,908 in run `full_signoff_three`), mostly horizontally in the spine's
   top gcell row under partitions 0 and 1, where commit 850cedd holds the
   fill port's wait registers, and in one vertical column over partition 2
   (231), which was not read further.
-* The project's own checks on the top in run `top_signoff_six`: SLVT
+* The project's own checks did not run on run `full_signoff_eight`'s
+  top. In run `top_signoff_six`: SLVT
   share (1.19%), the four-state reset and the scan flush through all nine
   chains (8,296 shift cycles) pass. The port window fails: 14 of 9,151
   registers lie more than 42 ps from the mean of 835.5 ps at SS, up to
@@ -255,9 +271,8 @@ Open:
   every run since, so its build is intermittent for a cause not found.
 * The NACK threshold ECO is not signed off (see the paragraph above): the
   ECO partition misses setup by the frozen partition's paths, and the ECO
-  top carries the frozen top's misses. The ECO top's pending rows still
-  cover every corner, because its last run (`full_signoff_five`) kept only
-  its worst items.
+  top carries the frozen top's misses (run `full_signoff_eight`), each
+  under a pending row of its own check, mode and corner.
 * The ECO stage's route stopped on DRT-1231 in both levels of run
   `full_signoff_five` (a register's pin without an access point, after
   the stage's own buffers were legalized beside it), and the route retry
@@ -274,7 +289,9 @@ Open:
   `full_signoff_two`, `full_signoff_three` and `full_signoff_five`). In
   run `full_signoff_seven` the partition alone took 2 hours (1 hour in run
   five) and the top's first detailed-route pass 44 minutes, with other
-  work beside them, and the whole run did not fit in that session.
+  work beside them, and the whole run did not fit in that session. In run
+  `full_signoff_eight` the top's detailed route took 2 hours 29 minutes
+  (7 passes) and its ECO stage and route retry 1 hour 34 minutes.
 
 ## Test command
 
