@@ -19,8 +19,8 @@ ran again beside the top, as ``make signoff`` does.
 
 The partition's and the ECO partition's sign-off ended SIGNOFF OPEN on
 setup alone, as in run seven. The top was laid out to 0 router markers and
-signed off in every check but DRC, which had not ended after 65 minutes
-when the session had to land (05:36); the run was stopped there, with the
+signed off in every check but DRC, which had not ended after 73 minutes
+when the session had to land (05:44); the run was stopped there, with the
 top's and the ECO top's DRC unfinished and no verdict line printed. The
 checks that ended give the top's verdict as FAIL whatever DRC reads:
 hold at SS and the port skew failed with no pending row. The top's own
@@ -58,11 +58,11 @@ Times
      - 04:31
    * - top sign-off
      - 04:31
-     - stopped at 05:36 in DRC
+     - stopped at 05:44 in DRC
    * - beside it: the NACK ECO top (``make eco-sack_cache``) and its
        sign-off
      - 04:36
-     - stopped at 05:36 in DRC
+     - stopped at 05:44 in DRC
 
 Beside the run ran the trial ``bank_capture_vt`` on 4 threads
 (``runs/bank_capture_vt.rst``), short timing sessions on this run's
