@@ -221,7 +221,8 @@ that script went off too early, at 04:23, because its trigger (a process
 named for the top's configuration) matched the CI check's coverage run:
 ``make eco-sack_cache`` stopped on the missing route-fix database and the
 ECO sign-off read SIGNOFF FAIL with every check unable to find its files;
-it recorded nothing, and the second start at 04:36 ran both again.
+its record step changed only the clone's uncommitted sign-off table,
+which was not copied, and the second start at 04:36 ran both again.
 The top's own checks (SLVT share, utilization, channels, port window,
 flat timing, scan flush, four-state reset) and ``make handoff`` did not
 run on this run's databases, so the pending rows ``port-window`` and

@@ -99,7 +99,9 @@ slave leaves a fabric reset at the first `hclk` edge after `hresetn`
 rises, and the core's read word has no reset, so that a core reset that
 meets a read leaves the word the access loaded). Each passed the bench,
 mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds the
-figures of run `full_signoff_eight` for both levels.
+partition's figures of run `full_signoff_seven` (run eight's are the same)
+and the top's of run `full_signoff_five`: the top's sign-off of run eight
+did not end, so it wrote none.
 
 Closed:
 
