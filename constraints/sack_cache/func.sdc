@@ -108,6 +108,12 @@ set_false_path -hold -from [get_ports rst_n]
 # the bus inputs' budget.
 set_input_delay {*}$fabric -max 900 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# hresetn reaches the clk domain only through the gate that drops the AHB-Lite
+# request level into the core's two-flop synchronizer from the fall on. It
+# falls at any time, which that synchronizer resolves like the request
+# itself, and it rises at an hclk edge while the slave's reset holds the
+# request register low, so its rise never changes the gated level.
+set_false_path -from [get_ports hresetn] -to [get_clocks clk]
 
 # Crossings
 # The AHB-Lite request and acknowledge cross through two-flop

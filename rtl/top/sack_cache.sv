@@ -327,6 +327,7 @@ module sack_cache (
   top_ahb_slave u_ahb_slave (
     .hclk            (hclk),
     .rst_n           (fabric_rst_n),
+    .hresetn         (hresetn),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -337,7 +338,7 @@ module sack_cache (
     .ahb_hrdata      (ahb_hrdata),
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hresp       (ahb_hresp),
-    .request         (request),
+    .core_request    (request),
     .request_address (request_address),
     .request_write   (request_write),
     .request_data    (request_data),

@@ -4,10 +4,15 @@
 // data and direction are loaded into holding registers only at launch and have
 // no reset, so a request cut short by a fabric reset still completes in the
 // core with its own values. An unsupported access, or one that meets a core in
-// reset or sweeping, gets the two-cycle ERROR response.
+// reset or sweeping, gets the two-cycle ERROR response. The slave enters its
+// own reset two to three hclk edges after hresetn falls, but the request level
+// into the core is gated by hresetn itself, so nothing that the slave samples
+// from the fall on (an address phase, or write data that a master in reset
+// drives) starts or shapes an access in the core.
 module top_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   // NONSEQ and SEQ are taken alike, and no register has a bit above 8
@@ -21,7 +26,7 @@ module top_ahb_slave (
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
-  output logic        request,
+  output logic        core_request,
   output logic [11:2] request_address,
   output logic        request_write,
   output logic [8:0]  request_data,
@@ -46,6 +51,7 @@ module top_ahb_slave (
 
   state_t state;
   state_t state_next;
+  logic   request;
 
   // Synchronizers
   logic acknowledge_sync;
@@ -156,6 +162,10 @@ module top_ahb_slave (
       ahb_hresp <= state_next == ERROR_FIRST || state_next == ERROR_LAST;
     end
   end
+
+  // A request that the fall of hresetn cuts short may still have reached the
+  // core's synchronizer, and then completes there with its own values.
+  assign core_request = request & hresetn;
 
   always_ff @(posedge hclk) begin
     if (launch) begin

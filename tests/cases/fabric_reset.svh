@@ -115,6 +115,11 @@
     for (int cycles = 0; cycles < 4; cycles++) begin
       write_read_after_release(cycles);
     end
+
+    // A fall of hresetn in the first and second data-phase cycles of a write
+    for (int step = 0; step < 40; step++) begin
+      write_cut_in_data_phase(0.01 + 0.1 * step);
+    end
     reg_write(REG_CTRL, 32'h1);
     board.nack_k = 4'd0;
     reg_expect(REG_CTRL, 32'h1, "CTRL restored after the transfers at the release");
@@ -190,4 +195,56 @@
                      written, cycles, write_error ? "ERROR" : "OKAY", read_error ? "ERROR" : "OKAY", value, again));
     end
     board.nack_k = written[7:4];
+  endtask
+
+  // A write of CTRL whose data phase meets the fall of hresetn, the given time after the edge
+  // that ends its address phase. The master drives just after each rising edge; once in reset
+  // it drives HTRANS IDLE and write data of 0, which its own reset clears. CTRL must then hold
+  // the old value (the write was abandoned) or the written one, never the master's reset data.
+  task automatic write_cut_in_data_phase(real fall_ns);
+    localparam logic [31:0] OLD = 32'h00000031;
+    localparam logic [31:0] WRITTEN = 32'h00000051;
+    logic [31:0] value;
+
+    reg_write(REG_CTRL, OLD);
+    @(posedge hclk);
+    #0.1;
+
+    // Address phase
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    do begin
+      @(posedge hclk);
+    end while (!ahb_hready);
+
+    // Data phase, cut by the reset
+    if (fall_ns > 0.1) begin
+      #0.1;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = WRITTEN;
+      #(fall_ns - 0.1);
+    end else begin
+      #(fall_ns);
+    end
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0;
+    repeat (6) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+
+    reg_read(REG_CTRL, value);
+    $display("fabric_reset: hresetn fell %0.2f ns into the data phase of a write of 0x%08h, CTRL reads 0x%08h",
+             fall_ns, WRITTEN, value);
+    if (value != OLD && value != WRITTEN) begin
+      fail($sformatf("hresetn fell %0.2f ns into the data phase of a write of 0x%08h over 0x%08h: CTRL reads 0x%08h",
+                     fall_ns, WRITTEN, OLD, value));
+    end
+    board.nack_k = value[7:4];
   endtask

@@ -41,7 +41,11 @@ set grt_shift_hold_inputs {rst_n clk}
 # Detailed route
 set bottom_routing_layer M2
 set top_routing_layer M7
-set route_iterations 64
+# In run full_signoff_nine the top's route came from 15,685 markers to 1 in
+# eight passes and held that one marker for ten more passes of about a
+# minute each. The ECO, retry and route fix stages route the markers that a
+# route leaves, so the top's route ends after 24 passes.
+set route_iterations 24
 
 # The top routes on ten threads, so that the partition's ECO of four can
 # run beside it.
