@@ -141,7 +141,9 @@ already exercises the case.
      - serious
      - The address, data and direction registers have no reset and load only
        when a request is launched, so the write completes with its own
-       values.
+       values. The request into the core is gated by ``hresetn``, so a write
+       whose data phase meets the fall, with data that a master in reset
+       drives, never reaches the core.
      - test=fabric_reset
    * - R9
      - The spine was read as a 40 um channel against the 12 um limit, and its

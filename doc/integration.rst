@@ -84,9 +84,11 @@ The arrival sender must be reset by the same ``rst_n`` and must restart with
 no credits. A sender reset on its own would keep the credits it held, receive
 16 more, and overrun the input FIFO (``ERROR.CREDIT_OVERRUN``).
 
-A fabric reset alone resets the AHB-Lite slave and nothing in the core. While
-``hresetn`` is low the slave answers OKAY with ``ahb_hreadyout`` high and
-takes no access. A write whose request had already reached the core completes
+A fabric reset alone resets the AHB-Lite slave and nothing in the core. From
+the fall of ``hresetn`` on, no request reaches the core, so write data that
+the master drives in its own reset is never written. Once the slave has
+entered reset, two to three ``hclk`` cycles after the fall, it answers OKAY
+with ``ahb_hreadyout`` high and takes no access. A write whose request had already reached the core completes
 there. After the reset, the slave takes an access in its first cycle and
 holds it in wait states until any request that was cut short has returned to
 idle.

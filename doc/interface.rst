@@ -625,11 +625,19 @@ nothing in the core domain. The slave enters reset two to three ``hclk``
 cycles after ``hresetn`` falls, through a synchronizer, and leaves it at the
 first ``hclk`` edge after ``hresetn`` rises, since AHB-Lite releases
 ``HRESETn`` synchronously to ``HCLK``.
-While it is low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no access
-is taken. The address, data and direction of an access are held in registers
-that have no reset and load only when a request is launched, so a write
-whose request had already reached the core completes there with its own
-values. After the reset, the slave takes an access in the first cycle, and
+From the fall of ``hresetn`` on, the request into the core is held low by
+``hresetn`` itself, so nothing that the slave samples after the fall starts
+or shapes an access in the core: an address phase that ends in the cycles
+before the slave enters reset, and write data that a master in reset
+drives, are dropped there. A write whose first data-phase cycle meets the
+fall is therefore abandoned, and one launched before the fall completes in
+the core or is abandoned; either way ``CTRL`` holds its old value or the
+written one.
+While the slave is in reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY
+and no access is taken. The address, data and direction of an access are
+held in registers that have no reset and load only when a request is
+launched, so a write whose request had already reached the core completes
+there with its own values. After the reset, the slave takes an access in the first cycle, and
 inserts wait states until the handshake of any request that was cut short
 has returned to idle. It waits for four ``hclk`` cycles with the acknowledge
 low. A request cut short by the reset can still raise the acknowledge in the

@@ -60,7 +60,11 @@ Both resets enter through ``sack_sync`` for assertion. The core reset is
 released through it as well, while the fabric reset is released at the first
 ``hclk`` edge after ``hresetn`` rises, which AHB-Lite makes synchronous to
 ``hclk``, so that a master can start a transfer in the first cycle after the
-release. Asserting a reset asynchronously would change the
+release. The AHB-Lite request into the core is also gated by ``hresetn``
+itself, so that from the fall on no access that the slave takes, and no
+write data that a master in reset drives, reaches the core; the gate lies
+ahead of the core's request synchronizer, which resolves the fall like the
+request itself. Asserting a reset asynchronously would change the
 ready and credit outputs at an instant with no timing relation to the clock
 of the neighbour that samples them, which keeps running. With synchronous
 assertion every output changes on a clock edge and static timing covers it.

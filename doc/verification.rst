@@ -113,7 +113,11 @@ not complete after that fails the run.
        followed back to back by a read of it, with the write's address phase
        in each of the first four ``hclk`` cycles after ``hresetn`` rises just
        after a rising edge. The write must be performed (wait states are
-       allowed) and the read must return its value
+       allowed) and the read must return its value. Last, 40 writes of 0x51
+       over 0x31 in ``CTRL`` whose data phase meets the fall of ``hresetn``
+       0.01 to 3.91 ns after the address phase ends, in steps of 0.1 ns,
+       with the master's write data changed to 0 at the fall, as a master in
+       reset may drive it. ``CTRL`` must then read 0x31 or 0x51
 
 Orders from the message model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

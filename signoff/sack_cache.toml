@@ -73,7 +73,7 @@ reason = "the core reset is an asynchronous pin, synchronized to clk for asserti
 [[crossing]]
 scheme = "synchroniser"
 from = ["request_reg"]
-reason = "request level of the four-phase handshake into the core's two-flop synchronizer"
+reason = "request level of the four-phase handshake into the core's two-flop synchronizer, gated by hresetn so that it falls with the fabric reset"
 
 [[crossing]]
 scheme = "qualified"
