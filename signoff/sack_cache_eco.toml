@@ -84,9 +84,18 @@ modes = ["func"]
 reason = "the core reset is an asynchronous pin, synchronized to clk for assertion and release"
 
 # AHB-Lite request into the core
+# hresetn gates the request level ahead of the core's request synchronizer,
+# so that nothing that the slave samples after the fall reaches the core
+# (Interface, Fabric reset alone).
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_registers.u_request_sync.stage1_reg"]
+reason = "the fabric reset's fall drops the AHB-Lite request level into the core's two-flop synchronizer, which resolves it like the request; its rise comes while the slave's reset holds the request register low"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_reg"]
+from = ["u_ahb_slave.request_reg"]
 reason = "request level of the four-phase handshake into the core's two-flop synchronizer, gated by hresetn so that it falls with the fabric reset"
 
 [[crossing]]
