@@ -1,0 +1,80 @@
+Tenth full sign-off run: the top laid out on the mended fabric reset
+====================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` from 2026-12-25 13:00 in the clone
+and build folder of runs ``full_signoff_seven`` to ``full_signoff_nine``,
+at commit f604409 (the clone moved to 8b1a15c at 13:22, which changed only
+documents and sign-off configurations), on 8 threads (10 in the top's
+detailed route), sign-off on 8 cores and the partition's side chain on 5.
+The flow checks each stage's inputs by content.
+
+Why
+---
+
+Commit f604409 gates the AHB-Lite request into the core with ``hresetn``
+(``rtl/top/top_ahb_slave.sv``): the slave enters its own reset two to
+three ``hclk`` edges after ``hresetn`` falls, and until then it launched a
+write whose first data-phase cycle met the fall with the data that a
+master in reset drives. On the RTL before the commit, the bench's new
+sweep (``test=fabric_reset``, 40 falls from 0.01 to 3.91 ns after the
+address phase ends) stopped at its tenth error::
+
+    ERROR in cycle 2583: hresetn fell 0.01 ns into the data phase of a write of 0x00000051 over 0x00000031: CTRL reads 0x00000000
+    ...
+    BENCH FAIL: 10 errors, stopping
+
+and on the commit it passed, with ``CTRL`` at 0x31 for every fall in the
+first data-phase cycle and at 0x31 or 0x51 after it::
+
+    fabric_reset: hresetn fell 0.01 ns into the data phase of a write of 0x00000051, CTRL reads 0x00000031
+    fabric_reset: hresetn fell 2.51 ns into the data phase of a write of 0x00000051, CTRL reads 0x00000051
+    fabric_reset: hresetn fell 2.61 ns into the data phase of a write of 0x00000051, CTRL reads 0x00000031
+    fabric_reset: hresetn fell 3.91 ns into the data phase of a write of 0x00000051, CTRL reads 0x00000051
+    BENCH PASS
+
+``test=core_reset``, ``test=registers`` and ``test=workload`` passed on
+the same build (Verilator, outside sign-off). The change is in the top's
+RTL, so the top ran from synthesis; the partition's stages were reused.
+
+Crossings, before the run reached sign-off
+------------------------------------------
+
+A probe of sign-off's crossings check on this run's placed top
+(``4_place.odb``, ``--only crossings`` with a copy of the configuration
+in the build folder) failed::
+
+    fail unlisted/func: 2 crossings with no [[crossing]] entry: hresetn (asynchronous) to u_registers.u_request_sync.stage1_reg (clk), u_ahb_slave.request_reg (hclk) to u_registers.u_request_sync.stage1_reg (clk).
+
+The request register had been named ``request_reg`` while it drove the
+core directly. With a reset entry for ``hresetn`` into that stage and the
+synchroniser entry renamed (commit 8b1a15c), the probe passed 8 of 8
+items. On the same database ``structure``, ``equiv`` and ``rtl`` passed,
+and ``--early`` passed ``placement``, ``exceptions``, ``constrained`` and
+``sdc``.
+
+Top
+---
+
+Synthesis gave 27,083 cells (27,709 on the RTL before f604409; ABC mapped
+the changed netlist differently, 1% less area, and the equivalence probe
+above passed). Start utilization 79.15%.
+
+Clock tree (13:18 to 13:26)::
+
+    clock strays: 8 leaf buffers of port registers farther than 40 um from their driver
+    clock strays: 78 pins farther than 40 um from their driver, on 14 nets, moved to 19 buffers with 25 repeaters
+    balance: 836 port registers in 15 groups, moved to the mean after the rest
+
+Global route (13:26 to 13:43), in the flow's own view::
+
+    clock_advance: after, 836 port registers, mean 909.8 ps, from 876.8 to 924.3 ps, 33.0 ps from the mean at most
+    [INFO RSZ-0032] Inserted 1008 hold buffers.
+    worst slack max -39.32
+    tns max -321.31
+    worst slack min -32.88
+    tns min -2126.55
+
+0 overflow at the end (extra iterations ran). Run nine's global route had
+read -81.1 ps (TNS -196 ps) and its port registers within 30.1 ps of the
+mean. The detailed route started at 13:43, with its end at 24 passes
+(commit f604409).

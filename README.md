@@ -104,7 +104,9 @@ select starts beside the centre merge; evictions take 10 cycles instead of
 copies along the word, with no cycle changed) and 605b2a5 (the AHB-Lite
 slave leaves a fabric reset at the first `hclk` edge after `hresetn`
 rises, and the core's read word has no reset, so that a core reset that
-meets a read leaves the word the access loaded). Each passed the bench,
+meets a read leaves the word the access loaded) and f604409 (the AHB-Lite
+request into the core gated by `hresetn`, so that nothing that the slave
+samples after the fall reaches the core). Each passed the bench,
 mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds the
 partition's and the ECO partition's figures of run `full_signoff_nine` and
 the top's of run `full_signoff_five`: the top's sign-offs of runs eight
@@ -124,6 +126,15 @@ Closed:
   taken and performed, and a register read that meets a core reset ends
   with ERROR or a value the register held: `test=fabric_reset` and
   `test=core_reset` fail on the RTL before commit 605b2a5 and pass on it.
+* A write whose data phase meets the fall of `hresetn` leaves `CTRL` at
+  its old value or the written one: the request into the core is gated by
+  `hresetn` (commit f604409), so write data that a master in reset drives
+  never reaches the core. The new sweep in `test=fabric_reset` (40 falls
+  from 0.01 to 3.91 ns after the address phase ends, with the master's
+  data changed to 0 at the fall) failed on each of its first ten falls
+  (0.01 to 0.91 ns, where the bench stops at ten errors) before the
+  commit and passes on it
+  (`runs/full_signoff_ten.rst`).
 * Shift mode times every scan register at both levels: `scan_en` is held
   at the scan flops' SE pins, so the clock gates pass the clock. The
   partition's sign-off of run `full_signoff_seven` passes hold in shift
