@@ -1,12 +1,27 @@
 Tenth full sign-off run: the top laid out on the mended fabric reset
 ====================================================================
 
-``make signoff SIGNOFF_FLAGS=--record`` from 2026-12-25 13:00 in the clone
-and build folder of runs ``full_signoff_seven`` to ``full_signoff_nine``,
-at commit f604409 (the clone moved to 8b1a15c at 13:22, which changed only
-documents and sign-off configurations), on 8 threads (10 in the top's
-detailed route), sign-off on 8 cores and the partition's side chain on 5.
-The flow checks each stage's inputs by content.
+In the clone and build folder of runs ``full_signoff_seven`` to
+``full_signoff_nine``, on 8 threads (10 in the top's detailed route),
+sign-off on 8 cores and the partition's side chain on 5. The flow checks
+each stage's inputs by content. The run started twice:
+
+* 13:00 to 14:08, ``make signoff SIGNOFF_FLAGS=--record`` at commit
+  f604409 (the clone moved to 8b1a15c at 13:22, which changed only
+  documents and sign-off configurations). The partition's stages were
+  reused and its side chain ran whole: the partition's sign-off read
+  SIGNOFF PASS (27 passed), its own checks passed, its NACK ECO stage was
+  reused and the ECO partition's sign-off read SIGNOFF PASS (28 passed),
+  each with the figures of run ``full_signoff_nine``, on the same
+  databases. The top ran from synthesis into its detailed route, and was
+  stopped there at 14:08 (the make's process group killed) for the
+  constraint change of commit 6da1b24 (see Port budgets below), which the
+  top's stages from the floorplan on read.
+* From 14:08, at commit 6da1b24: the second half of ``make signoff`` alone
+  (``scripts/ci_steps.sh`` with the top's final stage, its sign-off and
+  own checks, the NACK ECO top and its sign-off, ``SIGNOFF_FLAGS=--record``),
+  since the partition's side chain had ended. The top ran again from its
+  floorplan.
 
 Why
 ---
@@ -78,3 +93,33 @@ Global route (13:26 to 13:43), in the flow's own view::
 read -81.1 ps (TNS -196 ps) and its port registers within 30.1 ps of the
 mean. The detailed route started at 13:43, with its end at 24 passes
 (commit f604409).
+
+Port budgets
+------------
+
+The hold misses of run eight on the arrival inputs (-54.7 ps at FF with
+about 40 ps of setup left at SS) were read again on this run's first
+global route, in one-corner sessions with the derates on (placement
+estimates, ``report_checks -from arr_data[*]``)::
+
+    SS, setup into u_arrival.port_data[32]_reg:
+     979.17  979.17   clock network delay (propagated)
+     546.00 1525.17 v input external delay
+     837.67 1677.67   clock network delay (propagated)
+            -37.99   slack (VIOLATED)
+    FF, hold:  -9.90 slack (VIOLATED)
+    mean_clock_arrival clk: 903.4 ps at SS, 610.4 ps at FF
+    arrival port registers: 948.5 ps at SS, 635.1 ps at FF
+
+The input budget counted from a reference register (the register nearest
+the mean), whose clock path took the late derate for setup and the early
+one for hold, so the outside launch came 75.8 ps after the mean at SS.
+With the budgets counted from ``mean_clock_arrival`` in sessions of one
+corner (commit 6da1b24), the same database reads::
+
+    SS, setup:  1449.39 input external delay (903.39 + 546)   37.79 slack (MET)
+    FF, hold:    610.44 input external delay                   11.87 slack (MET)
+    SS, hold:                                                  51.72 slack (MET)
+
+The flow's sessions hold both corners, where one number cannot be the mean
+at both, and keep the reference register.
