@@ -38,79 +38,94 @@ set_timing_derate -late 1.05
 
 # Port budgets, counted from the mean clock arrival at the registers
 # A session with one corner, as in sign-off, takes the mean as a number, so
-# that the launch outside gets none of the derate of the block's own clock
-# paths. Counted from a reference register instead, that register's clock
-# path took the 5% derate at every port: on the arrival inputs at the global
-# route of run full_signoff_ten, the launch came 76 ps later for setup at SS
-# and about 30 ps earlier for hold at FF than the mean. The flow's sessions
-# load the slow and the fast corner together, where one number can't be the
-# mean at both, and count from the reference register, which is the
-# stricter of the two.
+# that the launch and the capture outside get none of the derate of the
+# block's own clock paths. The flow's sessions load the slow and the fast
+# corner together, where one number can't be the mean at both. They count
+# from the reference register that at_mean_arrival names, whose own clock
+# path takes the derate, and move each delay by that register's distance
+# from the mean when the constraints are read: its late arrival (the slow
+# corner's) from the slow mean for the maximum delays, its early arrival
+# (the fast corner's) from the fast mean for the minimum delays. On the
+# global route of run full_signoff_ten that register lay 59.0 ps after the
+# slow mean and 39.4 ps before the fast one, so counted from it alone every
+# input read that much worse for setup at SS and hold at FF, and every
+# output that much better; with the move, the flow's view of every port
+# group equalled the one-corner sessions' to the hundredth of a picosecond.
+# Setup at the fast corner and hold at the slow one take the other corner's
+# distance; they bind nowhere.
 source /opt/signoff/sdc.tcl
-if {[llength [sta::scenes]] > 1} {
-    set core [at_mean_arrival clk]
-    set core_mean 0
-    set fabric [at_mean_arrival hclk]
-    set fabric_mean 0
-} else {
-    set core [list -clock clk]
-    set core_mean [mean_clock_arrival clk]
-    set fabric [list -clock hclk]
-    set fabric_mean [mean_clock_arrival hclk]
+# The words of the clock and its two shifts; sta::scenes lists the corners.
+proc port_budget_shifts {clock} {
+    if {[llength [sta::scenes]] == 1} {
+        set mean [mean_clock_arrival $clock]
+        return [list [list -clock $clock] $mean $mean]
+    }
+    set words [at_mean_arrival $clock]
+    if {[llength $words] == 2} {
+        return [list $words 0 0]
+    }
+    set reference [lindex $words 3]
+    set late [expr {[get_property $reference arrival_max_rise] - [mean_clock_arrival $clock slow]}]
+    set early [expr {[get_property $reference arrival_min_rise] - [mean_clock_arrival $clock fast]}]
+    return [list $words [expr {-$late}] [expr {-$early}]]
 }
+# Each input delay below adds its clock's shift, and each output delay takes
+# it away: the first for maximum delays, the second for minimum delays.
+lassign [port_budget_shifts clk] core core_max core_min
+lassign [port_budget_shifts hclk] fabric fabric_max fabric_min
 
 # Arrivals and credit return
-set_input_delay {*}$core -max [expr {$core_mean + 546}] [get_ports {arr_valid arr_data[*]}]
-set_input_delay {*}$core -min [expr {$core_mean + 0}] [get_ports {arr_valid arr_data[*]}]
-set_output_delay {*}$core -max [expr {546 - $core_mean}] [get_ports arr_credit]
-set_output_delay {*}$core -min [expr {0 - $core_mean}] [get_ports arr_credit]
+set_input_delay {*}$core -max [expr {$core_max + 546}] [get_ports {arr_valid arr_data[*]}]
+set_input_delay {*}$core -min [expr {$core_min + 0}] [get_ports {arr_valid arr_data[*]}]
+set_output_delay {*}$core -max [expr {546 - $core_max}] [get_ports arr_credit]
+set_output_delay {*}$core -min [expr {0 - $core_min}] [get_ports arr_credit]
 
 # Events
-set_output_delay {*}$core -max [expr {340 - $core_mean}] [get_ports {evt_valid evt_data[*]}]
-set_output_delay {*}$core -min [expr {0 - $core_mean}] [get_ports {evt_valid evt_data[*]}]
-set_input_delay {*}$core -max [expr {$core_mean + 340}] [get_ports evt_ready]
-set_input_delay {*}$core -min [expr {$core_mean + 0}] [get_ports evt_ready]
+set_output_delay {*}$core -max [expr {340 - $core_max}] [get_ports {evt_valid evt_data[*]}]
+set_output_delay {*}$core -min [expr {0 - $core_min}] [get_ports {evt_valid evt_data[*]}]
+set_input_delay {*}$core -max [expr {$core_max + 340}] [get_ports evt_ready]
+set_input_delay {*}$core -min [expr {$core_min + 0}] [get_ports evt_ready]
 
 # Fills
-set_input_delay {*}$core -max [expr {$core_mean + 420}] [get_ports {fill_valid fill_data[*]}]
-set_input_delay {*}$core -min [expr {$core_mean + 0}] [get_ports {fill_valid fill_data[*]}]
-set_output_delay {*}$core -max [expr {420 - $core_mean}] [get_ports fill_ready]
-set_output_delay {*}$core -min [expr {0 - $core_mean}] [get_ports fill_ready]
+set_input_delay {*}$core -max [expr {$core_max + 420}] [get_ports {fill_valid fill_data[*]}]
+set_input_delay {*}$core -min [expr {$core_min + 0}] [get_ports {fill_valid fill_data[*]}]
+set_output_delay {*}$core -max [expr {420 - $core_max}] [get_ports fill_ready]
+set_output_delay {*}$core -min [expr {0 - $core_min}] [get_ports fill_ready]
 
 # Evictions
-set_output_delay {*}$core -max [expr {420 - $core_mean}] [get_ports {evict_valid evict_data[*]}]
-set_output_delay {*}$core -min [expr {0 - $core_mean}] [get_ports {evict_valid evict_data[*]}]
-set_input_delay {*}$core -max [expr {$core_mean + 420}] [get_ports evict_ready]
-set_input_delay {*}$core -min [expr {$core_mean + 0}] [get_ports evict_ready]
+set_output_delay {*}$core -max [expr {420 - $core_max}] [get_ports {evict_valid evict_data[*]}]
+set_output_delay {*}$core -min [expr {0 - $core_min}] [get_ports {evict_valid evict_data[*]}]
+set_input_delay {*}$core -max [expr {$core_max + 420}] [get_ports evict_ready]
+set_input_delay {*}$core -min [expr {$core_min + 0}] [get_ports evict_ready]
 
 # AHB-Lite
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$fabric -max [expr {$fabric_mean + 900}] $ahb_inputs
-set_input_delay {*}$fabric -min [expr {$fabric_mean + 0}] $ahb_inputs
-set_output_delay {*}$fabric -max [expr {900 - $fabric_mean}] $ahb_outputs
-set_output_delay {*}$fabric -min [expr {0 - $fabric_mean}] $ahb_outputs
+set_input_delay {*}$fabric -max [expr {$fabric_max + 900}] $ahb_inputs
+set_input_delay {*}$fabric -min [expr {$fabric_min + 0}] $ahb_inputs
+set_output_delay {*}$fabric -max [expr {900 - $fabric_max}] $ahb_outputs
+set_output_delay {*}$fabric -min [expr {0 - $fabric_min}] $ahb_outputs
 
 # Scan
 # Chains 0 to 7 shift on the core clock and chain 8 on the fabric clock.
 # Their ports get half of the period outside in functional mode.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {$core_mean + 420}] $core_scan_in
-set_input_delay {*}$core -min [expr {$core_mean + 0}] $core_scan_in
-set_output_delay {*}$core -max [expr {420 - $core_mean}] $core_scan_out
-set_output_delay {*}$core -min [expr {0 - $core_mean}] $core_scan_out
-set_input_delay {*}$fabric -max [expr {$fabric_mean + 1000}] [get_ports scan_in[8]]
-set_input_delay {*}$fabric -min [expr {$fabric_mean + 0}] [get_ports scan_in[8]]
-set_output_delay {*}$fabric -max [expr {1000 - $fabric_mean}] [get_ports scan_out[8]]
-set_output_delay {*}$fabric -min [expr {0 - $fabric_mean}] [get_ports scan_out[8]]
+set_input_delay {*}$core -max [expr {$core_max + 420}] $core_scan_in
+set_input_delay {*}$core -min [expr {$core_min + 0}] $core_scan_in
+set_output_delay {*}$core -max [expr {420 - $core_max}] $core_scan_out
+set_output_delay {*}$core -min [expr {0 - $core_min}] $core_scan_out
+set_input_delay {*}$fabric -max [expr {$fabric_max + 1000}] [get_ports scan_in[8]]
+set_input_delay {*}$fabric -min [expr {$fabric_min + 0}] [get_ports scan_in[8]]
+set_output_delay {*}$fabric -max [expr {1000 - $fabric_max}] [get_ports scan_out[8]]
+set_output_delay {*}$fabric -min [expr {0 - $fabric_min}] [get_ports scan_out[8]]
 
 # Scan enable and test mode in the flow
 # They get the whole core cycle, because the tester sets them several shift
 # cycles ahead of capture and their trees span the die and every partition.
 if {[info exists ::flow_scan_enable_free]} {
-    set_input_delay {*}$core -max [expr {$core_mean + 0}] [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core -min [expr {$core_mean + 0}] [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -max [expr {$core_max + 0}] [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -min [expr {$core_min + 0}] [get_ports {scan_en test_mode}]
 }
 
 # Resets
@@ -128,8 +143,8 @@ set_false_path -hold -from [get_ports rst_n]
 # hresetn is released synchronously to hclk, as AHB-Lite requires, and the
 # slave leaves reset on the first edge after the release, so the pin keeps
 # the bus inputs' budget.
-set_input_delay {*}$fabric -max [expr {$fabric_mean + 900}] [get_ports hresetn]
-set_input_delay {*}$fabric -min [expr {$fabric_mean + 0}] [get_ports hresetn]
+set_input_delay {*}$fabric -max [expr {$fabric_max + 900}] [get_ports hresetn]
+set_input_delay {*}$fabric -min [expr {$fabric_min + 0}] [get_ports hresetn]
 # hresetn reaches the clk domain only through the gate that drops the AHB-Lite
 # request level into the core's two-flop synchronizer from the fall on. It
 # falls at any time, which that synchronizer resolves like the request
