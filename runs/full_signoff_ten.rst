@@ -17,11 +17,15 @@ each stage's inputs by content. The run started twice:
   stopped there at 14:08 (the make's process group killed) for the
   constraint change of commit 6da1b24 (see Port budgets below), which the
   top's stages from the floorplan on read.
-* From 14:08, at commit 6da1b24: the second half of ``make signoff`` alone
-  (``scripts/ci_steps.sh`` with the top's final stage, its sign-off and
-  own checks, the NACK ECO top and its sign-off, ``SIGNOFF_FLAGS=--record``),
-  since the partition's side chain had ended. The top ran again from its
-  floorplan.
+* 14:08 to 14:53, at commit 6da1b24: the second half of ``make signoff``
+  alone (``scripts/ci_steps.sh`` with the top's final stage, its sign-off
+  and own checks, the NACK ECO top and its sign-off,
+  ``SIGNOFF_FLAGS=--record``), since the partition's side chain had ended.
+  The top ran again from its floorplan to its global route, and was
+  stopped for commit 9f93ff4 (see Port budgets), which the same stages
+  read.
+* From 14:53, at commit 9f93ff4, the same command. The top ran again from
+  its floorplan.
 
 Why
 ---
@@ -121,5 +125,36 @@ corner (commit 6da1b24), the same database reads::
     FF, hold:    610.44 input external delay                   11.87 slack (MET)
     SS, hold:                                                  51.72 slack (MET)
 
+Sign-off's ``sdc`` check accepts budgets written so: ``signoff run
+--only sdc,slack,clocks`` with these constraints on run eight's final top
+(the only routed top in the build folder, on the RTL before f604409)
+passed ``sdc`` (21 of 21 items). Its slack moved as above: hold at FF on
+the arrival inputs -54.7 to -23.8 ps, at TT -44.5 to -6.0 ps, at SS to a
+pass; but output setup at SS now failed by 38.2 ps (79 endpoints,
+``u_event_merge0.g_spare.read_pointer_reg`` to ``evt_data[10]``), where
+the reference register's clock path had shared the launch registers'
+branch and its derate had partly cancelled.
+
 The flow's sessions hold both corners, where one number cannot be the mean
-at both, and keep the reference register.
+at both, and commit 6da1b24 left them counting from the reference
+register. On the first start's global route, in a session of two corners
+like the flow's, that read every port group differently from the
+one-corner sessions (setup at SS / hold at FF, ps)::
+
+    port group      one corner, mean     two corners, reference register
+    arr_data in       37.79 /  11.87        -33.74 / -10.09
+    fill_data in      45.55 / -24.83        -25.98 / -46.79
+    evict_ready in    15.61 / 110.58        -55.92 /  88.62
+    evt_data out      68.19 /  43.22        139.72 /  65.18
+    evict_data out    71.12 / -17.79        142.65 /   4.17
+    arr_credit out    -1.23 /  37.29         70.30 /  59.25
+    scan_out out     -56.95                  14.58
+
+(that two-corner session read the constraints before its parasitics, as
+the stages do first; the stages read them again after their parasitics
+before each repair). So the flow would not have seen ``arr_credit``,
+``scan_out`` or the eviction outputs' hold. Commit 9f93ff4 moves each
+delay in the two-corner sessions by the reference register's distance
+from the mean (59.0 ps late at the slow corner, 39.4 ps early at the
+fast one on that database). Read after the parasitics, the two-corner
+session then gave the one-corner figures of every group above exactly.
