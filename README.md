@@ -33,8 +33,8 @@ runs, each named with its record in `runs/`:
   (commit 202ddb1), whose swaps left its LEF and timing views byte for byte
   as before; its sign-off passes 27 checks, setup +3.3 ps and hold +9.5 ps,
   and the NACK ECO partition's, made on it in the same run, 28 checks.
-  The top ran again from its clock tree in the same run, and had not
-  reached sign-off when the session had to land (see Open).
+  Run `full_signoff_ten` (2026-12-25, commit f604409) signed both off
+  again on the same databases with the same figures.
 * The top and the NACK ECO top: run `full_signoff_eight`, `make signoff
   SIGNOFF_FLAGS=--record` at commit 1c3e934, the first top laid out and
   taken through sign-off on the RTL of commit 605b2a5 and the shift-mode
@@ -47,13 +47,18 @@ runs, each named with its record in `runs/`:
   pending rows `port-window` and `flat-timing/*` still name run
   `top_signoff_six`).
 
-Commits since run eight change the top's flow, and run nine carries them
-up to where it stopped: the global-route stage moves late port leaves onto
-earlier taps (commit 2b3de66), the clock-tree stage feeds port leaves far
-from their driver through repeaters (commit a1c0752), a threshold stage
-after the route fix puts the cells of the last setup misses into SLVT
-(commit 9f768b0, trial `top_path_vt`: -46.3 to -24.3 ps on run eight's
-routed top), and `fill_valid` stands beside `fill_ready` (commit 162fbdd).
+Commits since run eight change the top's RTL, constraints and flow, and
+run `full_signoff_ten` lays the top out on all of them (see Open): the
+request into the core gated by `hresetn` (commit f604409), port budgets
+that count from the mean clock arrival as a number in sign-off's
+one-corner sessions, with the flow's two-corner sessions moved to match
+(commits 6da1b24 and 9f93ff4), the global-route stage's move of late port
+leaves onto earlier taps (commit 2b3de66), the clock-tree stage's
+repeaters for port leaves far from their driver (commit a1c0752), a
+threshold stage after the route fix that puts the cells of the last setup
+misses into SLVT (commit 9f768b0, trial `top_path_vt`: -46.3 to -24.3 ps
+on run eight's routed top), and `fill_valid` beside `fill_ready` (commit
+162fbdd).
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every
 path through an SRAM is an estimate.
@@ -231,13 +236,23 @@ Closed:
 
 Open:
 
-* The top of run `full_signoff_nine` did not reach sign-off: the run
-  laid it out again from its clock tree on commit a1c0752 and was stopped
-  in the top's detailed route when the session had to land, at one
-  router marker that ten passes had not cleared (`runs/full_signoff_nine.rst`).
-  The next `make signoff` in the same build folder goes on from the top's
-  global-route database, whose inputs are unchanged. Until a
-  top sign-off reads it, the top's figures below are run eight's.
+* The top is laid out again in run `full_signoff_ten` (commit 9f93ff4,
+  from its floorplan, started 14:53) and has not reached sign-off
+  (`runs/full_signoff_ten.rst` says where it stood when this session
+  landed). The stages write their databases to the build folder, so the
+  next run of the same command goes on from the last stage whose inputs
+  are unchanged. Until a top sign-off reads it, the top's figures below are
+  run eight's.
+* Port budgets: sign-off counts the top's budgets from the mean clock
+  arrival as a number (commit 6da1b24). On run eight's final top that
+  took hold at FF on the arrival inputs from -54.7 to -23.8 ps and made
+  output setup at SS fail by 38.2 ps on `evt_data` (79 endpoints), where
+  the old reference register's derate had partly cancelled the launch
+  register's; run eight's layout was made for the old count. The flow
+  now times the ports as sign-off does (commit 9f93ff4); on run ten's
+  first global route it read `scan_out` at -57.0 ps, `arr_credit` at -1.2
+  ps and the eviction outputs' hold at -17.8 ps, for its later stages to
+  repair.
 * The top misses setup by 46.3 ps at SS on 82 endpoints (TNS -1,208 ps)
   in run `full_signoff_eight`: the event merges' skid flags into the event
   chain's data registers through a select net of 71 loads, launched on
