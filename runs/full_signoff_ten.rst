@@ -96,7 +96,44 @@ Global route (13:26 to 13:43), in the flow's own view::
 0 overflow at the end (extra iterations ran). Run nine's global route had
 read -81.1 ps (TNS -196 ps) and its port registers within 30.1 ps of the
 mean. The detailed route started at 13:43, with its end at 24 passes
-(commit f604409).
+(commit f604409), and was stopped at 14:08 (see above).
+
+Third start (commit 9f93ff4), in the flow's own view. Floorplan and
+placement came out as in the first start (the same database sizes); the
+clock tree (15:06 to 15:15) read::
+
+    clock strays: 78 pins farther than 40 um from their driver, on 14 nets, moved to 19 buffers with 25 repeaters
+    [INFO RSZ-0032] Inserted 2375 hold buffers.
+    worst slack max -190.98
+    worst slack min -32.41
+
+(first start: -242.45 and -55.75) and the global route (15:15 to 15:35)::
+
+    clock_advance: after, 836 port registers, mean 892.9 ps, from 876.5 to 909.7 ps, 16.8 ps from the mean at most
+    [INFO RSZ-0032] Inserted 1057 hold buffers.
+    worst slack max -44.21
+    tns max -909.68
+    worst slack min -34.34
+    tns min -1226.33
+
+The worst setup endpoints are ``event_chain_data[58]_reg`` and its
+neighbours (-44.2 to -30.9 ps), the event chain of run eight's misses; the
+worst hold endpoint is a scan input
+(``u_event_merge3.g_input[0].u_skid.g_pin_copy.ready_pin_reg/SI``). On that
+database, in a two-corner session with the constraints read after
+placement estimates (setup at SS / hold at FF, ps)::
+
+    arr_data in        2.70 /  17.99
+    fill_data in     -27.55 / -29.16
+    evict_ready in   -33.35 / 121.69
+    evt_ready in     104.48 /  63.23
+    evt_data out      68.16 /  43.24
+    evict_data out    71.08 / -18.50
+    fill_ready out    42.36 /  88.65
+    arr_credit out    21.20 /  30.33
+    scan_out out      -8.54
+
+The detailed route started at 15:35.
 
 Port budgets
 ------------
