@@ -133,7 +133,29 @@ placement estimates (setup at SS / hold at FF, ps)::
     arr_credit out    21.20 /  30.33
     scan_out out      -8.54
 
-The detailed route started at 15:35.
+The detailed route (15:35 to 17:30, 10 threads) ended with 0 markers
+after 8 passes: 15,709, 2,291, 1,802, 59, 5, 5, 2 and 0 (the first pass
+37 minutes, the second 28, the third 35).
+
+The ECO stage started at 17:30. On the route's extraction, with the port
+delays moved as above::
+
+    eco: before
+    worst slack max -254.64
+    worst slack min -18.63
+
+(the setup figure with the test controls free, which times ``scan_en``
+into the partitions in one core cycle). With the test controls held for
+the setup repair, the sizing took the worst endpoint
+(``event_chain_data[72]_reg``) from -28.3 ps to 0.0 with 6 cells resized;
+the clock advance moved 7 clock gates of the eviction and event paths
+(25 to 27 ps late) onto earlier taps; hold repair inserted 692 buffers,
+to +10.0 ps, and the hold finish found no endpoint under 10 ps::
+
+    eco: 1731 cells added, 9 resized, 0 moved, 7 removed
+    eco: 3426 nets to route (1693 unwired here, the rest by the incremental global route)
+
+Its route was running when the session had to land.
 
 Port budgets
 ------------
