@@ -342,7 +342,10 @@ Open:
   views took 29 minutes, its threshold stage to its views 8, its sign-off
   31 and the side chain to the end of the ECO partition's sign-off 1 hour
   55 minutes (08:38 to 10:33); the
-  top's clock tree 11 minutes and its global route 21.
+  top's clock tree 11 minutes and its global route 21. In run
+  `full_signoff_ten` the top took 13 minutes from floorplan to placement,
+  9 for its clock tree, 20 for its global route and 1 hour 55 minutes for
+  its detailed route (8 passes, 10 threads).
 
 ## Test command
 
