@@ -155,7 +155,30 @@ to +10.0 ps, and the hold finish found no endpoint under 10 ps::
     eco: 1731 cells added, 9 resized, 0 moved, 7 removed
     eco: 3426 nets to route (1693 unwired here, the rest by the incremental global route)
 
-Its route was running when the session had to land.
+Its route (3,426 nets, 10 threads) ended at 18:14 with 0 markers after 5
+passes (4,084, 249, 184, 8, 0). The ECO stage's report after the route, in
+the flow's view with the test controls free::
+
+    eco: after
+    worst slack max -260.88
+    worst slack min 2.14
+    tns min 0.00
+
+With no marker left, the route retry and route fix stages wrote the
+database unchanged (18:16). The threshold stage (18:16 to 18:19)::
+
+    path_vt: before, functional (test controls at 0)
+    worst slack max -2.15
+    tns max -2.35
+    path_vt: round 1, 20 endpoints below 5 ps (worst -2.2 ps), 48 cells swapped, 0 kept for hold
+    path_vt: round 2, 12 endpoints below 5 ps (worst 0.0 ps), 0 cells swapped, 0 kept for hold
+
+The final stage and GDS followed (18:20 and 18:23), and the top's sign-off
+started at 18:23. When the session had to land (18:30), its first checks
+had passed (design, size, structure, equiv, bench 16 of 16) and the rest
+were running; the run was stopped there, with no verdict line. The
+databases up to the GDS stay in the build folder, so the next run of the
+same command starts at the top's sign-off.
 
 Port budgets
 ------------

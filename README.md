@@ -237,12 +237,13 @@ Closed:
 Open:
 
 * The top is laid out again in run `full_signoff_ten` (commit 9f93ff4,
-  from its floorplan, started 14:53) and has not reached sign-off
-  (`runs/full_signoff_ten.rst` says where it stood when this session
-  landed). The stages write their databases to the build folder, so the
-  next run of the same command goes on from the last stage whose inputs
-  are unchanged. Until a top sign-off reads it, the top's figures below are
-  run eight's.
+  from its floorplan, started 14:53) to its GDS: both routes ended with 0
+  markers, and the flow's own view read setup 0.0 ps after the threshold
+  stage and hold +2.1 ps. Its sign-off had started, with no verdict, when
+  the session had to land (`runs/full_signoff_ten.rst`). The stages'
+  databases stay in the build folder, so the next run of the same command
+  starts at the top's sign-off. Until a top sign-off reads it, the top's
+  figures below are run eight's.
 * Port budgets: sign-off counts the top's budgets from the mean clock
   arrival as a number (commit 6da1b24). On run eight's final top that
   took hold at FF on the arrival inputs from -54.7 to -23.8 ps and made
