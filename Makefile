@@ -229,6 +229,18 @@ build/$(1)/7_vt.odb: build/$(1)/7_vt.sum
 endef
 $(foreach level,sack_bank sack_cache,$(eval $(call vt_rules,$(level))))
 
+# The top's final stage reads a stage that puts the clock buffer above port
+# registers clocked too early for sign-off's port window into RVT, on the
+# routed wires (flow/port_window_vt.tcl; run full_signoff_ten read 43.4 ps
+# against 42 at SS on the eviction port's spare entries).
+build/sack_cache/7_window.sum: FORCE build/sack_cache/7_vt.odb $(COMMON) flow/port_window_vt.tcl \
+		flow/settings/sack_cache/route.tcl constraints/sack_cache/func.sdc $(BLOCK_VIEWS_sack_cache)
+	$(checksum)
+
+build/sack_cache/7_window.odb: build/sack_cache/7_window.sum
+	LEVEL=sack_cache WINDOW_FROM=build/sack_cache/7_vt.odb $(OPENROAD) flow/port_window_vt.tcl 2>&1 | tee build/sack_cache/7_window.log
+FINAL_FROM_sack_cache := build/sack_cache/7_window.odb
+
 BLOCK_LEFS_sack_cache := build/sack_bank/sack_bank.lef
 BLOCK_GDS_sack_cache := build/sack_bank/sack_bank.gds
 PYTHON_EXE ?= python3
