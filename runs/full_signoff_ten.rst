@@ -180,6 +180,55 @@ were running; the run was stopped there, with no verdict line. The
 databases up to the GDS stay in the build folder, so the next run of the
 same command starts at the top's sign-off.
 
+Top sign-off (next session)
+---------------------------
+
+In the next session (2026-12-25, from 18:58) the clone moved to commit
+ee77d06, which changed no flow input, and the same command ran from
+18:59 (``scripts/ci_steps.sh`` with the top's final stage, its sign-off
+and own checks, ``SIGNOFF_FLAGS=--record``): every stage up to the GDS
+was reused, and the top's sign-off ran on this run's GDS (18:59 to
+19:52; DRC 52 minutes of it)::
+
+    SIGNOFF FAIL sack_cache (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``slack`` failed only on the seven pending rows of the top (setup at SS,
+hold in both modes at SS, TT and FF), each "nothing fails under the
+pending row ...: remove the row": setup and hold pass at every corner in
+both modes, setup 0.0 ps at SS and hold +2.1 ps at FF
+(``runs/signoff.csv`` figures of this run: ``setup_slack_ns`` 0,
+``hold_slack_ns`` 0.002139). ``clocks`` failed on two rows that cover
+nothing (port skew at TT and FF) and on the port skew at SS::
+
+    fail port_skew/func/SS/clk: 0.043381 ns (at most 0.042), u_evict_port.g_spare.entry[361]_reg/CLK at 0.7616, mean 0.805; 58 of 851 port registers over
+
+The arrival inputs' registers, over the bound in run eight, now lie
+inside it. The 384 spare entries of the eviction port were clocked 35.2
+to 43.4 ps before the mean, below two clock gates that hang on one delay
+buffer of the tree's balance step (``delaybuf_0_clk``); commit 965eb9e
+answers that (run ``full_signoff_eleven``). DRC, LVS, routing, IR,
+electrical, crossings, bench (16 of 16), mutants and coverage passed.
+
+The own checks that followed on the same databases::
+
+    PASS slvt_share: 1.21% of 38485 standard cells are SLVT, at most 35%
+    PASS channel_width_max / channel_width_min / spine_height / north_strip / south_strip / channel_density
+    FAIL port_window: 13 of 9151 registers more than 42.0 ps from the mean of 864.7 ps (range 829.0 to 907.9) u_bank2/fill_data_pin[144]_reg/CLK +43.2, ...
+    FAIL setup_func_slow: worst slack -5.3 ps, total negative slack -5.3 ps
+    PASS hold_func_slow: worst slack 18.3 ps
+    PASS setup_func_fast / hold_func_fast: worst slack 0.0 ps / 2.1 ps
+    PASS setup_shift_slow / hold_shift_slow: worst slack 0.0 ps / 18.3 ps
+    PASS setup_shift_fast / hold_shift_fast: worst slack 0.0 ps / 2.1 ps
+
+The flat functional setup miss is one path across the levels,
+``bank_arr_data[37]_reg`` into ``u_bank7/arr_data_pin[37]_reg`` (-5.3
+ps), which the partition's views time as met. The scan flush and
+four-state reset checks were not run on this run's databases: the
+command was stopped at 20:24, when the scan flush had just started, to
+run the port window stage of commit 965eb9e. The ECO top's final stage
+and GDS were made on this run's databases (19:00 to 19:30, 4 threads) and
+its sign-off was not run.
+
 Port budgets
 ------------
 
