@@ -75,4 +75,5 @@ bank_path_vt,sack_bank,trial on the route-retry database of run full_signoff_nin
 full_signoff_nine bank,sack_bank,make signoff at commit a1c0752 in run full_signoff_eight's build folder: partition from its ECO stage through the threshold stage; partition and NACK ECO partition SIGNOFF PASS,3.3,0,9.5,not measured,0 router markers,15648
 full_signoff_nine top,sack_cache,same run: top from its clock tree to detailed route (stopped at 1 router marker after 18 passes; no sign-off),-81.1 (global route flow's view),-196 (global route),-58.0 (global route flow's view),no overflow at the end of global route,1 router marker when stopped,167265
 full_signoff_ten bank,sack_bank,make signoff at commit f604409 in run full_signoff_nine's build folder: partition stages reused; partition and NACK ECO partition SIGNOFF PASS again with run nine's figures,3.3,0,9.5,not measured,0 router markers,15648
-full_signoff_ten top,sack_cache,top from synthesis on the fabric reset mend and the port budgets counted from the mean (third start at commit 9f93ff4) to GDS (sign-off started and stopped at landing; no verdict),0.0 (threshold stage flow's view; -2.15 before it),0 (threshold stage),2.1 (ECO stage flow's view),no overflow at the end of global route,0 router markers (route and ECO route),167265
+full_signoff_ten top,sack_cache,top from synthesis on the fabric reset mend and the port budgets counted from the mean (third start at commit 9f93ff4) to GDS; its sign-off (next session; every stage reused) passed every check but the port skew at SS (43.4 ps against 42),0.0 (sign-off),0 (sign-off),2.1 (sign-off at FF),no overflow at the end of global route,0 (sign-off DRC),167265
+full_signoff_eleven top,sack_cache,port window stage (delaybuf_0_clk to RVT) on run ten's routed top; final and GDS; top and NACK ECO top sign-off SIGNOFF PASS (28 and 29 checks),0.0 (sign-off),0 (sign-off),2.1 (sign-off at FF),no wire changed,0 (sign-off DRC),167265

@@ -35,33 +35,33 @@ sack_cache,bench_arrival_rate_pct,100
 sack_cache,bench_cycles,15947
 sack_cache,bench_idle_eviction_cycles,10
 sack_cache,bench_idle_latency_cycles,12
-sack_cache,cell_area_um2,6905.93
+sack_cache,cell_area_um2,6831.68
 sack_cache,core_area_um2,165457
 sack_cache,die_area_um2,167265
-sack_cache,excepted_endpoints,340
-sack_cache,exceptions,15
-sack_cache,hold_slack_ns,-0.04397
+sack_cache,excepted_endpoints,338
+sack_cache,exceptions,16
+sack_cache,hold_slack_ns,0.002139
 sack_cache,max_delays_ns,2.84
 sack_cache,period_ns,0.84
-sack_cache,power_mw,242.486
-sack_cache,setup_slack_ns,-0.076643
-sack_cache,synth_cells,27283
-sack_cache,timed_endpoints,47178
-sack_cache,wire_length_um,626926
+sack_cache,power_mw,242.407
+sack_cache,setup_slack_ns,0
+sack_cache,synth_cells,27075
+sack_cache,timed_endpoints,47258
+sack_cache,wire_length_um,618752
 sack_cache_eco,bench_arrival_rate_pct,100
 sack_cache_eco,bench_cycles,15947
 sack_cache_eco,bench_idle_eviction_cycles,10
 sack_cache_eco,bench_idle_latency_cycles,12
-sack_cache_eco,cell_area_um2,6905.93
+sack_cache_eco,cell_area_um2,6831.68
 sack_cache_eco,core_area_um2,165457
 sack_cache_eco,die_area_um2,167265
-sack_cache_eco,excepted_endpoints,340
-sack_cache_eco,exceptions,15
-sack_cache_eco,hold_slack_ns,-0.04397
+sack_cache_eco,excepted_endpoints,338
+sack_cache_eco,exceptions,16
+sack_cache_eco,hold_slack_ns,0.002139
 sack_cache_eco,max_delays_ns,2.84
 sack_cache_eco,period_ns,0.84
-sack_cache_eco,power_mw,242.565
-sack_cache_eco,setup_slack_ns,-0.076643
-sack_cache_eco,synth_cells,27283
-sack_cache_eco,timed_endpoints,47242
-sack_cache_eco,wire_length_um,626926
+sack_cache_eco,power_mw,242.483
+sack_cache_eco,setup_slack_ns,0
+sack_cache_eco,synth_cells,27075
+sack_cache_eco,timed_endpoints,47322
+sack_cache_eco,wire_length_um,618752

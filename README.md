@@ -9,21 +9,24 @@ missing ones are retransmitted. It takes one arrival per cycle at 1.19 GHz
 partition (`sack_bank`, four SRAMs each) around the shared top logic
 (`sack_cache`).
 
-![Routed top](runs/images/top_signoff_six.png)
+![Routed top](runs/images/full_signoff_ten_top.png)
 
-The routed top (`sack_cache`, run `top_signoff_six`): two rows of four
-partitions face each other across the 42 um spine, which holds the shared
-logic and most of its wiring. Arrivals and events enter at the spine's west
-end, the fill and eviction ports lie on the north edge, and the AHB-Lite
-and scan ports on the south edge, and the north and south wires reach the
-spine through the channels beside partitions 1 and 2 (and 5 and 6).
+The routed top (`sack_cache`, run `full_signoff_ten`; run
+`full_signoff_eleven` changed one clock buffer's threshold flavour on it,
+and its picture is the same byte for byte): two rows of four partitions
+face each other across the 42 um spine, which holds the shared logic and
+most of its wiring. Arrivals and events enter at the spine's west end, the
+fill and eviction ports lie on the north edge, and the AHB-Lite and scan
+ports on the south edge, and the north and south wires reach the spine
+through the channels beside partitions 1 and 2 (and 5 and 6).
 
 ## Targets and results
 
-The partition is signed off: `signoff` reads SIGNOFF PASS on `sack_bank`
-in run `full_signoff_nine`, and so is the NACK threshold ECO's partition.
-The top and the ECO top are not signed off. The figures come from two
-runs, each named with its record in `runs/`:
+Both levels are signed off, frozen and NACK threshold ECO: `signoff`
+reads SIGNOFF PASS on `sack_bank` and `sack_bank_eco` in runs
+`full_signoff_nine` and `full_signoff_ten`, and on `sack_cache` and
+`sack_cache_eco` in run `full_signoff_eleven`. The figures come from
+these runs, each named with its record in `runs/`:
 
 * The partition: run `full_signoff_nine`, `make signoff
   SIGNOFF_FLAGS=--record` at commit a1c0752 (2026-12-25) in the build
@@ -35,50 +38,35 @@ runs, each named with its record in `runs/`:
   and the NACK ECO partition's, made on it in the same run, 28 checks.
   Run `full_signoff_ten` (2026-12-25, commit f604409) signed both off
   again on the same databases with the same figures.
-* The top and the NACK ECO top: run `full_signoff_eight`, `make signoff
-  SIGNOFF_FLAGS=--record` at commit 1c3e934, the first top laid out and
-  taken through sign-off on the RTL of commit 605b2a5 and the shift-mode
-  constraints that time every register behind a clock gate. The top routed
-  to 0 markers, and every check of its sign-off but DRC ended (DRC had not
-  ended when that session had to land, and the run was stopped there, with
-  no verdict line): slack and clocks fail, the rest pass. The ECO top's
-  checks ended the same way, on the frozen top's items. The top's own
-  checks and `make handoff` did not run on that run's databases (the
-  pending rows `port-window` and `flat-timing/*` still name run
-  `top_signoff_six`).
-
-Commits since run eight change the top's RTL, constraints and flow, and
-run `full_signoff_ten` lays the top out on all of them (see Open): the
-request into the core gated by `hresetn` (commit f604409), port budgets
-that count from the mean clock arrival as a number in sign-off's
-one-corner sessions, with the flow's two-corner sessions moved to match
-(commits 6da1b24 and 9f93ff4), the global-route stage's move of late port
-leaves onto earlier taps (commit 2b3de66), the clock-tree stage's
-repeaters for port leaves far from their driver (commit a1c0752), a
-threshold stage after the route fix that puts the cells of the last setup
-misses into SLVT (commit 9f768b0, trial `top_path_vt`: -46.3 to -24.3 ps
-on run eight's routed top), and `fill_valid` beside `fill_ready` (commit
-162fbdd).
+* The top: laid out in run `full_signoff_ten` from synthesis at commit
+  9f93ff4 (the RTL of commit f604409, with the port budgets counted from
+  the mean clock arrival) to its GDS, and signed off in run
+  `full_signoff_eleven` at commit f6932a7, after the port window stage of
+  commit 965eb9e had put one clock buffer into RVT on the routed database.
+  That run's sign-off of the top passes 28 checks, and the
+  ECO top's, made on it, 29 (the frozen check among them).
+  Run ten's own sign-off of the top (before the port window stage) had
+  passed every check but the port skew at SS (43.4 ps against 42).
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every
 path through an SRAM is an estimate.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | passes, +3.3 ps (run nine) | -46.3 ps (82 endpoints, TNS -1,208 ps), event merge flags into the event chain |
-| hold at every corner and mode, 8 ps uncertainty | slack >= 0 | passes, +9.5 ps worst over corners and modes (run nine) | the arrival inputs, in both modes: -54.7 ps at FF (55 endpoints), -44.5 ps at TT (55), -20.9 ps at SS (27) |
-| hold buffers | (goal: a tenth of about 11,000 at the top) | 2,544 at the clock tree, 82 in the ECO stage (run seven) | 4,365 (2,851 at the clock tree, 1,084 at global route, 430 in the ECO stage) |
+| core clock, setup at SS with 5% OCV and 25 ps uncertainty | 840 ps, slack >= 0 | passes, +3.3 ps (run nine) | passes, 0.0 ps (run eleven) |
+| hold at every corner and mode, 8 ps uncertainty | slack >= 0 | passes, +9.5 ps worst over corners and modes (run nine) | passes, +2.1 ps at FF worst over corners and modes (run eleven) |
+| hold buffers | (goal: a tenth of about 11,000 at the top) | 2,544 at the clock tree, 82 in the ECO stage (run seven) | 4,124 (2,375 at the clock tree, 1,057 at global route, 692 in the ECO stage; run ten) |
 | sustained arrival rate | >= 98 per 100 cycles | 100.00 (bench `test=workload`) | |
 | arrival to event without contention | <= 13 cycles | 12 (bench `test=latency`) | |
-| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 27,709 synthesized |
+| cells | partition about 24,000, top's own about 12,000 | 23,369 synthesized | 27,075 synthesized (sign-off's count, run eleven) |
 | outline | partition at most 15,700 um2, top at most 170,000 um2 | 117.558 x 133.110 um (15,648 um2), goal passes | 512.406 x 326.430 um (167,265 um2), goal passes |
-| first global-route pass | no overflow and no extra passes | not measured | 1,805 overflow on 1,021 gcells (run `full_signoff_five`) |
-| skew at the port registers | within 42 ps of the mean | passes (22.2 ps) | fails: 52.3 ps at SS (36 of 851 port registers over, `arr_credit_reg` worst), 48.2 ps at TT, 45.3 ps at FF; the project's port window was not run on this run (14 of 9,151 outside, up to 44.2 ps, in run `top_signoff_six`) |
+| first global-route pass | no overflow and no extra passes | not measured | not measured in run ten (0 overflow at the end); 1,805 overflow on 1,021 gcells in run `full_signoff_five` |
+| skew at the port registers | within 42 ps of the mean | passes (22.2 ps) | passes at every corner (run eleven); at SS the farthest, `u_fill.port_data[74]_reg`, lies 35.6 ps before the mean of 805.4 ps; the project's own port window, which also counts the partitions' port registers, fails (see Open) |
 | clock slew | 60 ps at TT | passes (25.7 ps) | passes |
 | slew | 320 ps | passes | passes |
-| static IR drop | 1.0% partition, 2.0% top | 0.60% (VSS; VDD 0.57%) on 28.9 mW at TT | 1.75% (VDD; VSS 1.68%), each partition at the 28.9 mW of its own run |
-| routing, DRC, LVS | clean | clean | routing and LVS pass; DRC did not finish in run `full_signoff_eight` (clean in run `full_signoff_five`) |
-| SLVT cells | at most 35% | 3.47% of 28,345 cells (run nine) | 1.19% of 39,132 cells (run `top_signoff_six`) |
+| static IR drop | 1.0% partition, 2.0% top | 0.60% (VSS; VDD 0.57%) on 28.9 mW at TT | 1.75% (VDD; VSS 1.68%), each partition at the 28.9 mW of its own run (run eleven) |
+| routing, DRC, LVS | clean | clean | clean (run eleven) |
+| SLVT cells | at most 35% | 3.47% of 28,345 cells (run nine) | 1.21% of 38,485 cells (run eleven) |
 | coverage | 90% of lines and branches | 100% of the partition's own lines and branches | 99.69% of lines, 99.39% of branches of the whole bench |
 
 NACK threshold ECO (`make eco-sack_bank`, `make eco-sack_cache`): the
@@ -88,13 +76,15 @@ the ECO partition's views. The ECO partition is signed off: in run
 `full_signoff_nine`, on the frozen partition of that run, its sign-off
 reads SIGNOFF PASS (28 checks, frozen, equivalence, power and IR among
 them; setup +2.7 ps, hold +9.5 ps), with 37 instances added to 28,349
-(0.13%). The ECO top's last sign-off, in run `full_signoff_eight`, carries
-that run's frozen top's misses and did not end (DRC), and the ECO top was
-not made again in run nine.
+(0.13%). The ECO top, made in run `full_signoff_eleven` on that run's
+frozen top, is signed off too: SIGNOFF PASS, 29 checks, with the frozen
+top's figures (setup 0.0 ps, hold +2.1 ps at FF).
 
 ## What is closed and what is open
 
-The design as a whole is not signed off; its partition is. The RTL is
+Both levels are signed off, frozen and NACK threshold ECO (see Targets
+and results); the project's own port window and flat timing still fail
+(see Open). The RTL is
 frozen at commit 22a05e0, and each
 later change names its reason from a report in its commit and run record:
 commit 1da1fb2 (skid entries written on every arrival), ad840da (fill port
@@ -113,12 +103,30 @@ meets a read leaves the word the access loaded) and f604409 (the AHB-Lite
 request into the core gated by `hresetn`, so that nothing that the slave
 samples after the fall reaches the core). Each passed the bench,
 mutants and coverage. Sign-off's record (`runs/signoff.csv`) holds the
-partition's and the ECO partition's figures of run `full_signoff_nine` and
-the top's of run `full_signoff_five`: the top's sign-offs of runs eight
-and nine did not end or did not start, so they wrote none.
+partition's and the ECO partition's figures of run `full_signoff_nine`
+and the top's and the ECO top's of run `full_signoff_eleven`.
 
 Closed:
 
+* The top and the NACK ECO top are signed off: SIGNOFF PASS on
+  `sack_cache` and `sack_cache_eco` in run `full_signoff_eleven`
+  (`runs/full_signoff_eleven.rst`), on the layout of run
+  `full_signoff_ten` (from synthesis at commit 9f93ff4, on the mended
+  RTL) with one clock buffer put into RVT by the port window stage
+  (commit 965eb9e). Run eight's misses closed so: setup on the event
+  chain (-46.3 ps) by the threshold stage after the route (commit
+  9f768b0); hold on the arrival inputs (-54.7 ps at FF) by port budgets
+  counted from the mean clock arrival as a number in sign-off's
+  one-corner sessions (commit 6da1b24), with the flow's two-corner
+  sessions moved to match (commit 9f93ff4); the port skew on the arrival
+  inputs' registers (52.3 ps) by the clock-tree stage's repeaters for far
+  port leaves and the global-route stage's move of late leaves onto
+  earlier taps (commits a1c0752 and 2b3de66). Run ten's own sign-off then
+  read only the port skew at SS (43.4 ps on the eviction port's spare
+  entries), which the port window stage took to 35.6 ps. The reset mends
+  of commits 605b2a5 and f604409 are in this layout; no ECO script or
+  metal change was made for them, since the top was laid out again from
+  synthesis, so none stays in the tree.
 * The partition is signed off: SIGNOFF PASS in run `full_signoff_nine`
   (27 checks pass; setup +3.3 ps at SS, hold +9.5 ps). Its last misses
   (-5.0 ps from run five to run eight) were the meta SRAMs' reads into
@@ -196,8 +204,9 @@ Closed:
   clock slew (48.2 ps) and pulse widths pass.
 * The top's output budgets pass in runs `full_signoff_five` and
   `full_signoff_eight`, with the port registers balanced to the registers'
-  mean (commit bdd14ed, run `top_port_balance`); the port window itself
-  passed in run five and fails in run eight (see Open).
+  mean (commit bdd14ed, run `top_port_balance`), and every port budget
+  passes in run `full_signoff_eleven`; the project's own port window
+  passed in run five and fails in runs eight and ten (see Open).
 * A route that stops on a pin without an access point (DRT-1231) starts
   again in a session of its own (commit 9d0a02c, `flow/lib/pin_access.tcl`,
   tested by `make pin-access-test`): in run `full_signoff_five` both
@@ -236,91 +245,44 @@ Closed:
 
 Open:
 
-* The top is laid out again in run `full_signoff_ten` (commit 9f93ff4,
-  from its floorplan, started 14:53) to its GDS: both routes ended with 0
-  markers, and the flow's own view read setup 0.0 ps after the threshold
-  stage and hold +2.1 ps. Its sign-off had started, with no verdict, when
-  the session had to land (`runs/full_signoff_ten.rst`). The stages'
-  databases stay in the build folder, so the next run of the same command
-  starts at the top's sign-off. Until a top sign-off reads it, the top's
-  figures below are run eight's.
-* Port budgets: sign-off counts the top's budgets from the mean clock
-  arrival as a number (commit 6da1b24). On run eight's final top that
-  took hold at FF on the arrival inputs from -54.7 to -23.8 ps and made
-  output setup at SS fail by 38.2 ps on `evt_data` (79 endpoints), where
-  the old reference register's derate had partly cancelled the launch
-  register's; run eight's layout was made for the old count. The flow
-  now times the ports as sign-off does (commit 9f93ff4); on run ten's
-  first global route it read `scan_out` at -57.0 ps, `arr_credit` at -1.2
-  ps and the eviction outputs' hold at -17.8 ps, for its later stages to
-  repair.
-* The top misses setup by 46.3 ps at SS on 82 endpoints (TNS -1,208 ps)
-  in run `full_signoff_eight`: the event merges' skid flags into the event
-  chain's data registers through a select net of 71 loads, launched on
-  the register tree and captured behind a gate on the other tree, so the
-  5% derate reads about 80 ps of insertion apart. At global route the
-  same run read -95.7 ps on `scan_out[0]` (its wire ran round the channel
-  at x = 130 um) and -78.9 ps on `fill_valid` into `fill_ready_reg` (the
-  pin 127 um west of the fill logic); both were met after the route and
-  the ECO stage. Commit 162fbdd moves `fill_valid` beside `fill_ready`; it
-  has not run. Run `top_signoff_six` had missed by 3.7 ps, so the top's
-  setup moves by tens of picoseconds from run to run with the same
-  floorplan. The misses that run eight's sign-off read sit on a net that the ECO
-  stage's slew repair made and timed on placement estimates; the threshold
-  stage after the route (commit 9f768b0) took them to -24.3 ps on that
-  run's routed top in trial `top_path_vt` (TNS -24 ps, only the
-  `fill_valid` path left), in the stage's own view, which had equalled
-  sign-off's before the swaps. No sign-off has read it.
-* The top misses hold on the arrival inputs in both modes in run
-  `full_signoff_eight`: -54.7 ps at FF (55 endpoints), -44.5 ps at TT
-  (55) and -20.9 ps at SS (27; run six passed SS). The arrival inputs'
-  port budget loses about 50 ps to the 5% derate on some 500 ps of clock
-  insertion, since the budget's reference register and the port
-  registers share only the clock port, and buffers that make up the hold
-  at FF cost about 2.45 times as much at SS, where the ECO stage left them
-  about 40 ps of setup. Trial `port_advance` found the cause that these
-  misses share with the port skew below: the arrival inputs' registers
-  were clocked about 50 ps after the port registers' mean, from which
-  their budget counts (see the next item).
-* Sign-off's port skew fails on the top in run `full_signoff_eight`:
-  36 of 851 port registers lie more than 42 ps from the mean at SS (52.3
-  ps, `arr_credit_reg` at 835.1 ps against a mean of 782.9 ps), and so at
-  TT and FF. Run `top_signoff_six` passed it (38.2 ps). The registers
-  over are the arrival inputs' (`u_arrival.port_data`, `arr_credit_reg`):
-  their two leaves at the west edge hung on a 110 um net of the register
-  tree and came 57 to 60 ps after the mean, which the balance cannot take
-  back (trial `port_advance`). Commits 2b3de66 and a1c0752 feed such leaves
-  through repeaters at the clock tree and move the late ones onto earlier
-  taps at global route; in run `full_signoff_nine` the global-route stage
-  read the port registers within 30.1 ps of their mean. No sign-off has
-  read them yet.
-* The top's sign-off of run `full_signoff_eight` reads FAIL rather than
-  OPEN: hold at SS (both modes) and the port skew failed with no pending
-  row, since run six had passed them. Their rows now stand in the pending
-  list with that run's figures; no sign-off has run since.
+* The project's own port window (`make port-skew`), which reads the
+  partitions' port registers along with the top's, fails in runs
+  `full_signoff_ten` and `full_signoff_eleven`: 13 of 9,151 registers lie
+  more than 42 ps from the mean of 864.7 ps at SS, up to +43.2 ps, all
+  partition 2's fill data pin registers; the port window stage reads only
+  the top's port registers and left these as they were.
+  Sign-off's port skew, which reads the top's own port registers,
+  passes.
+* Flat timing (`make flat-timing`, both levels' netlists and parasitics
+  in one session) fails functional setup at SS by 5.3 ps on one path,
+  `bank_arr_data[37]_reg` into `u_bank7/arr_data_pin[37]_reg`, in runs
+  `full_signoff_ten` and `full_signoff_eleven` (-3.3 ps on the same path
+  in the ECO design's sessions, `make flat-timing-eco`). The partition's
+  timing views time the same path as met. Functional and shift-mode hold
+  pass at both corners (+2.1 ps at FF).
 * The first global-route pass of the top overflows 1,805 on 1,021 gcells
-  (2,908 in run `full_signoff_three`), mostly horizontally in the spine's
-  top gcell row under partitions 0 and 1, where commit 850cedd holds the
-  fill port's wait registers, and in one vertical column over partition 2
-  (231), which was not read further.
-* The project's own checks did not run on run `full_signoff_eight`'s
-  top. In run `top_signoff_six`: SLVT
-  share (1.19%), the four-state reset and the scan flush through all nine
-  chains (8,296 shift cycles) pass. The port window fails: 14 of 9,151
-  registers lie more than 42 ps from the mean of 835.5 ps at SS, up to
-  44.2 ps (partition 2's fill data pin registers and one of partition
-  4's); sign-off's port skew, which reads the top's own port registers,
-  passes. Flat timing fails: functional setup -12.2 ps at SS, functional
-  hold -38.8 ps at FF and shift-mode hold -32.1 ps at FF, the last with
-  the shift-mode constraints that left the gated registers untimed. Each
-  stands in the pending list under a key of its own. The scan flush
-  failed to build once in run `full_signoff_one` (Verilator's
-  hierarchical build exited with 2 with no other message) and built in
-  every run since, so its build is intermittent for a cause not found.
-* The NACK threshold ECO's top is not signed off (see the paragraph
-  above): it carries the frozen top's misses (run `full_signoff_eight`),
-  each under a pending row of its own check, mode and corner. The ECO
-  partition is signed off (run `full_signoff_nine`).
+  in run `full_signoff_five` (2,908 in run `full_signoff_three`), mostly
+  horizontally in the spine's top gcell row under partitions 0 and 1,
+  where commit 850cedd holds the fill port's wait registers, and in one
+  vertical column over partition 2 (231), which was not read further. Run
+  ten did not record its first pass; its global route ended with 0
+  overflow.
+* The top's setup margin is 0.0 ps at SS: the ECO stage and the threshold
+  stage repair to zero in the flow's view, which equalled sign-off's in
+  run eleven, and leave nothing for a change of layout. Earlier layouts on
+  the same floorplan moved by tens of picoseconds from run to run
+  (-3.7 ps in run `top_signoff_six`, -46.3 ps in run `full_signoff_eight`).
+* Some stages read the top's constraints before their parasitics and
+  again after them, before each repair; the port delays' move in the
+  flow's two-corner sessions is right only in the second reading (about
+  36 ps off at SS in the first).
+* The hand-off views (`make handoff`) were last written on run
+  `full_signoff_five`'s databases (`runs/handoff_five.rst`) and carry that
+  run's misses; they have not been written on run eleven's.
+* The scan flush failed to build once in run `full_signoff_one`
+  (Verilator's hierarchical build exited with 2 with no other message)
+  and built in every run since, so its build is intermittent for a cause
+  not found.
 * The ECO stage's route stopped on DRT-1231 in both levels of run
   `full_signoff_five` (a register's pin without an access point, after
   the stage's own buffers were legalized beside it), and the route retry
