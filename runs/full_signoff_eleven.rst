@@ -119,4 +119,40 @@ into ``u_bank7/arr_data_pin[37]_reg``). ``make flat-timing-eco`` (started
 at 21:40 beside them, 4 threads) read -3.3 ps on the same path at SS and
 passed functional hold at FF (+2.1 ps).
 
-OWN_REST
+The scan flush (``make scan-flush-sack_cache``, Verilator) failed to
+build at its first try (22:02 to 22:07): the hierarchical build's link
+stopped on two functions of the partition's model that no object held::
+
+    Vsack_bank___024root__14.cpp:(.text+0xb866): undefined reference to `Vsack_bank___024root___nba_sequent__TOP__1(Vsack_bank___024root*)'
+    scan flush sack_cache: FAIL, build
+
+The script empties its folder before each build, so no object was left
+from an earlier one. The same target, run again alone at 22:13 with
+nothing changed, built and passed::
+
+    scan flush: PASS after 8296 shift cycles
+    scan flush sack_cache: PASS
+
+The cause of the failed build was not found (the first try ran beside
+the ECO flat sessions and CI's pre-check, the second beside the hand-off
+step). The four-state reset check passed::
+
+    xcheck: PASS, 6 control outputs over 400 cycles after reset
+
+Hand-off views
+--------------
+
+``make -k handoff`` (22:13 to 22:24, in the same clone at f6932a7; its
+only uncommitted change is ``runs/signoff.csv``, which no stage reads)
+wrote the four folders from this run's databases::
+
+    port_budgets sack_bank func: 3 checks, 0 failed      (frozen and ECO partition, and so for shift)
+    handoff: build/handoff/frozen/sack_bank, 14 files
+    handoff: build/handoff/frozen/sack_cache, 28 files
+    handoff: build/handoff/eco/sack_bank, 14 files
+    handoff: build/handoff/eco/sack_cache, 28 files
+
+115 MB for each partition folder and 315 MB for each top folder. The top
+folders' flat reports carry the flat functional setup miss above (-5.3 ps
+frozen, -3.3 ps ECO). The views are not committed; ``make handoff``
+writes them again from a run's databases.

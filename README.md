@@ -113,17 +113,19 @@ Closed:
   (`runs/full_signoff_eleven.rst`), on the layout of run
   `full_signoff_ten` (from synthesis at commit 9f93ff4, on the mended
   RTL) with one clock buffer put into RVT by the port window stage
-  (commit 965eb9e). Run eight's misses closed so: setup on the event
-  chain (-46.3 ps) by the threshold stage after the route (commit
-  9f768b0); hold on the arrival inputs (-54.7 ps at FF) by port budgets
-  counted from the mean clock arrival as a number in sign-off's
-  one-corner sessions (commit 6da1b24), with the flow's two-corner
-  sessions moved to match (commit 9f93ff4); the port skew on the arrival
-  inputs' registers (52.3 ps) by the clock-tree stage's repeaters for far
+  (commit 965eb9e). Run eight's misses (setup -46.3 ps on the event chain,
+  hold -54.7 ps at FF on the arrival inputs, port skew 52.3 ps on their
+  registers) do not recur on run ten's layout, which was made with the
+  threshold stage after the route (commit 9f768b0), port budgets counted
+  from the mean clock arrival as a number in sign-off's one-corner
+  sessions (commit 6da1b24) with the flow's two-corner sessions moved to
+  match (commit 9f93ff4), and the clock-tree stage's repeaters for far
   port leaves and the global-route stage's move of late leaves onto
-  earlier taps (commits a1c0752 and 2b3de66). Run ten's own sign-off then
+  earlier taps (commits a1c0752 and 2b3de66); how much each change gave
+  was not measured apart. Run ten's own sign-off then
   read only the port skew at SS (43.4 ps on the eviction port's spare
-  entries), which the port window stage took to 35.6 ps. The reset mends
+  entries); after the port window stage the farthest port register lies
+  35.6 ps from the mean. The reset mends
   of commits 605b2a5 and f604409 are in this layout; no ECO script or
   metal change was made for them, since the top was laid out again from
   synthesis, so none stays in the tree.
@@ -151,7 +153,8 @@ Closed:
 * Shift mode times every scan register at both levels: `scan_en` is held
   at the scan flops' SE pins, so the clock gates pass the clock. The
   partition's sign-off of run `full_signoff_seven` passes hold in shift
-  mode at every corner with them (+9.6 ps at FF), and both levels' early
+  mode at every corner with them (+9.6 ps at FF), the top's and the ECO
+  top's of run `full_signoff_eleven` too (+2.1 ps at FF), and both levels' early
   sign-off runs (`--early`) pass their constraint checks on the new files.
 
 * The specification (`doc/specification.rst`, `doc/interface.rst`), the
@@ -233,10 +236,11 @@ Closed:
 * `make handoff` writes the frozen and ECO views of both levels (GDS, LEF,
   Liberty at SS, TT and FF, netlist, SPEF for each corner, SDC for each
   mode, pin order, the partition's port budget tables and the flat timing
-  reports). It ran on the databases of run `full_signoff_five`, after the
-  ECO design's four flat sessions (`make flat-timing-eco`), and wrote all
-  four folders (`runs/handoff_five.rst`); the views carry that run's
-  misses.
+  reports). It ran on the signed-off databases of run
+  `full_signoff_eleven`, after the ECO design's four flat sessions (`make
+  flat-timing-eco`), and wrote all four folders
+  (`runs/full_signoff_eleven.rst`); their flat reports carry the flat
+  setup miss listed under Open.
 * The ECO copies of the RTL, bench and cases now follow the frozen files
   by content: the copy that the ECO configurations read had been left
   older than commits 98484c9 and dbabfae, so the first run of the ECO
@@ -276,13 +280,13 @@ Open:
   again after them, before each repair; the port delays' move in the
   flow's two-corner sessions is right only in the second reading (about
   36 ps off at SS in the first).
-* The hand-off views (`make handoff`) were last written on run
-  `full_signoff_five`'s databases (`runs/handoff_five.rst`) and carry that
-  run's misses; they have not been written on run eleven's.
-* The scan flush failed to build once in run `full_signoff_one`
-  (Verilator's hierarchical build exited with 2 with no other message)
-  and built in every run since, so its build is intermittent for a cause
-  not found.
+* The scan flush's Verilator build is intermittent, for a cause not
+  found: it failed once in run `full_signoff_one` (the hierarchical build
+  exited with 2 with no other message) and once in run
+  `full_signoff_eleven` (its link missed two functions of the partition's
+  model), and built and passed (8,296 shift cycles) when run again with
+  nothing changed. The four-state reset check passes on run eleven's
+  top.
 * The ECO stage's route stopped on DRT-1231 in both levels of run
   `full_signoff_five` (a register's pin without an access point, after
   the stage's own buffers were legalized beside it), and the route retry
@@ -307,8 +311,12 @@ Open:
   55 minutes (08:38 to 10:33); the
   top's clock tree 11 minutes and its global route 21. In run
   `full_signoff_ten` the top took 13 minutes from floorplan to placement,
-  9 for its clock tree, 20 for its global route and 1 hour 55 minutes for
-  its detailed route (8 passes, 10 threads).
+  9 for its clock tree, 20 for its global route, 1 hour 55 minutes for
+  its detailed route (8 passes, 10 threads), 44 for its ECO stage and its
+  route, and 9 from the route retry to the GDS; its sign-off took 53. In
+  run `full_signoff_eleven` the port window stage took 6 minutes, the
+  final stage and GDS 5, the top's sign-off 58 and the ECO top's, beside
+  it, 59.
 
 ## Test command
 
